@@ -5,10 +5,11 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: test ci reset-x reset-x-bad model-check bench-slice bench-top bench-slices-7-8 mutants-slice mutants-top \
-  early early-slice early-top pictures
+  coverage-slice coverage-top early early-slice early-top pictures
 
 # checks of CI, each a sign-off group or a run of the project's own
-test: model-check bench-slice bench-top bench-slices-7-8 mutants-slice mutants-top reset-x
+test: model-check bench-slice bench-top bench-slices-7-8 mutants-slice mutants-top coverage-slice coverage-top \
+  reset-x
 
 ci: test floorplan-check early
 
@@ -38,6 +39,13 @@ mutants-slice:
 
 mutants-top:
 	$(SIGNOFF) run signoff/shp_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/shp_top.mutants
+
+# line and branch coverage of all bench runs of each level
+coverage-slice:
+	$(SIGNOFF) run signoff/shp_slice.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/shp_slice.coverage
+
+coverage-top:
+	$(SIGNOFF) run signoff/shp_top.toml --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/shp_top.coverage
 
 early: early-slice early-top
 
