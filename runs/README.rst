@@ -32,3 +32,4 @@ Records
 * Benches and mutants at six slices: ``2026-12-23-benches-six-slices.rst``
 * Top placement: ``2026-12-23-top-placement.rst``
 * Slice scan chains, clock tree and global route: ``2026-12-23-slice-clock-tree.rst``
+* Coverage of the benches: ``2026-12-24-coverage.rst``
