@@ -59,6 +59,7 @@ early-top: top-floorplan
 	  -j $(SIGNOFF_JOBS) --out build/signoff/shp_top.early
 
 -include flow/Makefile.flow
+-include flow/Makefile.slice_route
 -include flow/Makefile.top
 
 # layout picture of the placed slice, committed under doc/images

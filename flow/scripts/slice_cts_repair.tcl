@@ -4,6 +4,56 @@
 # port. The project's SDC is read again with the tree built, so that each port delay
 # takes its register nearest the mean arrival as reference.
 set ::clock_tree_built 1
+
+# SRAM clock pins onto the nearest leaf of the register tree below their own net
+set block [ord::get_db_block]
+foreach entry $::slice_sram_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nets [list [$block findNet $root_name]]
+  set best ""
+  set best_distance 0
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set drives_flops 0
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if { [string match BUF* [$master getName]] } {
+        set next [[[$load getInst] findITerm Y] getNet]
+        if { $next ne "NULL" } {
+          lappend nets $next
+        }
+      } elseif { [string match *DF* [$master getName]] } {
+        set drives_flops 1
+      }
+    }
+    if { !$drives_flops } {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal] } {
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+        if { $best eq "" || $distance < $best_distance } {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if { $best eq "" } {
+    error "slice_cts_repair: no register leaf below $root_name for $inst_name/$pin_name"
+  }
+  $iterm connect $best
+  puts [format "slice_cts_repair: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

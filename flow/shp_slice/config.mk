@@ -94,12 +94,11 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_ROOT)/flow/scripts/slice_checks.tcl
 export PRE_DETAIL_PLACE_TCL = $(SLICE_ROOT)/flow/scripts/slice_place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_ROOT)/flow/scripts/slice_timing.tcl
 
-# clock tree, with the scan chains stitched ahead of it and the repair after it against
-# the mean clock arrival
-export PRE_CTS_TCL = $(SLICE_ROOT)/flow/scripts/slice_scan_chains.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SLICE_ROOT)/flow/scripts/slice_cts_repair.tcl
-
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
+
+# Settings of the clock tree and of routing stand in files of their own, which only the
+# stamps of those stages cover, so that a change there leaves the earlier stages as they are.
+include $(SLICE_ROOT)/flow/shp_slice/cts.mk
+include $(SLICE_ROOT)/flow/shp_slice/route.mk
