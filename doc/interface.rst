@@ -270,5 +270,5 @@ is high. ``cfg_enable`` never changes what the slice does with transfers.
 
 With rows offered in every cycle and ``out_ready`` high, a slice takes 256 rows in 256
 cycles and then holds ``in_ready`` low until 291 cycles after the batch's first row, so
-that full batches close every 291 cycles. For a one-row batch, the first cycle with ``out_valid`` high comes 82 cycles after the
+that full batches close every 291 cycles. For a one-row batch, the first cycle with ``out_valid`` high comes 83 cycles after the
 edge at which the close enters the slice's input register.

@@ -41,13 +41,29 @@ module shp_count (
     .gated_clk   (lane_clk)
   );
 
+  // The key comes from the link input's skid multiplexer, which leaves too little of
+  // the period for the lane's first constant multiply, so it is registered here first.
+  logic        lane_valid;
+  logic        lane_buffer;
+  logic [63:0] lane_key;
+
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) lane_valid <= 1'b0;
+    else        lane_valid <= row_valid;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    lane_buffer <= row_buffer;
+    lane_key    <= row_key;
+  end
+
   shp_hash_lane #(.TagWidth(1)) u_lane (
     .clk       (lane_clk),
     .rst_n     (rst_n),
     .seed      (seed),
-    .in_valid  (row_valid),
-    .in_key    (row_key),
-    .in_tag    (row_buffer),
+    .in_valid  (lane_valid),
+    .in_key    (lane_key),
+    .in_tag    (lane_buffer),
     .out_valid (hash_valid),
     .out_hash  (hash),
     .out_tag   (hash_buffer)

@@ -7,7 +7,7 @@ module shp_slice_tb;
   localparam int MAX_BATCHES = 256;
   localparam int BATCH_CYCLES_GOAL = 296;
   localparam int BATCH_PERIOD = 291;
-  localparam int CLOSE_LATENCY = 82;
+  localparam int CLOSE_LATENCY = 83;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;

@@ -11,7 +11,7 @@ module shp_top_tb #(
   localparam realtime APB_SKEW = 1.0;
 
   // one-row latency of a slice, interface specification, section Slice interface
-  localparam int SLICE_CLOSE_LATENCY = 82;
+  localparam int SLICE_CLOSE_LATENCY = 83;
 
   localparam real FULL_RATE = NUM_SLICES * 256.0 / 296.0;
   localparam real RATE_GOAL = FULL_RATE < 6.9 ? FULL_RATE : 6.9;
