@@ -107,3 +107,114 @@ slice-scan-shift-bad: slice-cts
 	@if scripts/scan_shift.sh $(SLICE_WORK)/scan_bad.odb $(SLICE_RESULTS)/scan_chains.txt $(SLICE_WORK)/scan_shift_bad; then \
 	  echo "scan_shift.sh passed a broken chain"; exit 1; \
 	fi
+
+# flat timing of the top with its six slices, one sta session a mode and corner, from the
+# netlists and parasitics of both levels' sign-off runs
+FLAT_SLICE_RUN ?= build/signoff/shp_slice
+FLAT_TOP_RUN ?= build/signoff/shp_top
+FLAT_CLOCKS ?= propagated
+FLAT_OUT ?= build/flat_timing
+FLAT_RUNS = --top-run $(FLAT_TOP_RUN) --slice-run $(FLAT_SLICE_RUN) --clocks $(FLAT_CLOCKS)
+FLAT_TARGETS = flat-timing flat-timing-bad port-slack port-slack-bad
+$(FLAT_TARGETS): export FLAT_LIBS_SS = $(shell $(SLICE_ORFS) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: *//')
+$(FLAT_TARGETS): export FLAT_LIBS_FF = $(shell $(SLICE_ORFS) print-FAST_LIB_FILES | sed 's/^[A-Z_]*: *//')
+
+.PHONY: flat-timing flat-timing-bad port-slack port-slack-bad utilization utilization-bad flat-standin
+
+flat-timing:
+	scripts/flat_timing.py top $(FLAT_OUT)/flat $(FLAT_RUNS) --judge-slack
+
+# a missing and a broken slice SPEF, and a slack line that can't be read, must each fail
+flat-timing-bad:
+	tests/cases/flat_timing_bad.sh $(FLAT_TOP_RUN) $(FLAT_SLICE_RUN) $(FLAT_OUT)/bad
+	@set -o pipefail; \
+	for case in missing broken garbled; do \
+	  runs="--top-run $(FLAT_OUT)/bad/$$case/top --slice-run $(FLAT_OUT)/bad/$$case/slice"; extra=""; \
+	  [ $$case != garbled ] || { runs="--top-run $(FLAT_TOP_RUN) --slice-run $(FLAT_SLICE_RUN)"; \
+	    extra="--extra-tcl tests/cases/flat_timing_garbled.tcl"; }; \
+	  if scripts/flat_timing.py top $(FLAT_OUT)/bad/$$case/flat $$runs --clocks $(FLAT_CLOCKS) \
+	    --modes func --corners SS $$extra | tee $(FLAT_OUT)/bad/$$case.log; then \
+	    echo "flat_timing.py passed the $$case case"; exit 1; \
+	  fi; \
+	done; \
+	grep -q "FLAT_SLICE_SPEF names no file" $(FLAT_OUT)/bad/missing.log || { echo "no failure on the missing SPEF"; exit 1; }; \
+	grep -q "loaded drivers have no parasitics" $(FLAT_OUT)/bad/broken.log || { echo "no failure on the broken SPEF"; exit 1; }; \
+	grep -q "line not understood" $(FLAT_OUT)/bad/garbled.log || { echo "no failure on the garbled line"; exit 1; }; \
+	echo "flat_timing.py failed the missing SPEF, the broken SPEF and the garbled line"
+
+# The flat run's own verdict belongs to flat-timing. Its port tables are compared whenever
+# their sessions ended, and port_slack.py fails on any table that is missing or cut short.
+port-slack:
+	$(MAKE) --no-print-directory flat-timing || echo "port-slack: flat-timing failed, its port tables are still compared"
+	scripts/flat_timing.py slice $(FLAT_OUT)/slice --slice-run $(FLAT_SLICE_RUN) --clocks $(FLAT_CLOCKS)
+	scripts/port_slack.py $(FLAT_OUT)/flat $(FLAT_OUT)/slice $(FLAT_OUT)/port_slack.txt
+
+# one slice input given a period of wire delay in the flat run must fail
+port-slack-bad:
+	scripts/flat_timing.py top $(FLAT_OUT)/port_bad/flat $(FLAT_RUNS) --modes func --corners SS \
+	  --extra-tcl tests/cases/port_slack_bad.tcl
+	scripts/flat_timing.py slice $(FLAT_OUT)/port_bad/slice --slice-run $(FLAT_SLICE_RUN) \
+	  --clocks $(FLAT_CLOCKS) --modes func --corners SS
+	@set -o pipefail; \
+	if scripts/port_slack.py $(FLAT_OUT)/port_bad/flat $(FLAT_OUT)/port_bad/slice $(FLAT_OUT)/port_bad/port_slack.txt \
+	  --sessions func_SS; then \
+	  echo "port_slack.py passed a port with a period of extra delay"; exit 1; \
+	fi; \
+	grep -q "^FAIL func_SS setup in_row\[5\]: .* at u_slice_2," $(FLAT_OUT)/port_bad/port_slack.txt \
+	  || { echo "no failure on u_slice_2 in_row[5]"; exit 1; }; \
+	echo "port_slack.py failed the delayed port in_row[5] of u_slice_2"
+
+# utilization of each level, on the specification's basis of cells and macros over the core;
+# the specification gives the slice 54% and the top no figure
+UTIL_SLICE_LAYOUT ?= build/shp_slice/results/asap7/shp_slice/base/6_final.odb
+UTIL_TOP_LAYOUT ?= build/shp_top/results/asap7/shp_top/base/6_final.odb
+UTIL_SLICE_TARGET ?= 54
+UTIL_TOP_TARGET ?=
+UTIL_BAND ?= 2
+UTIL_SLICE_HALO = $(shell sed -n 's/^export SLICE_MACRO_HALO *= *//p' flow/shp_slice/config.mk)
+UTIL_TOP_HALO = $(shell sed -n 's/^export MACRO_ROWS_HALO_X *= *//p' flow/shp_top/config.mk)
+UTIL_CHECK = openroad -no_init -exit scripts/check_utilization.tcl
+
+utilization:
+	@status=0; \
+	UTIL_LAYOUT=$(UTIL_SLICE_LAYOUT) UTIL_HALO=$(UTIL_SLICE_HALO) UTIL_TARGET=$(UTIL_SLICE_TARGET) UTIL_BAND=$(UTIL_BAND) \
+	  $(UTIL_CHECK) || status=1; \
+	UTIL_LAYOUT=$(UTIL_TOP_LAYOUT) UTIL_HALO=$(UTIL_TOP_HALO) UTIL_TARGET=$(UTIL_TOP_TARGET) UTIL_BAND=$(UTIL_BAND) \
+	  $(UTIL_CHECK) || status=1; \
+	exit $$status
+
+# The same target must pass the slice and fail a copy with a tenth of its core added in
+# buffers, so the target here is the slice's own figure.
+utilization-bad:
+	@mkdir -p $(FLAT_OUT)/utilization_bad
+	UTIL_LAYOUT=$(UTIL_SLICE_LAYOUT) UTIL_BAD_LAYOUT=$(FLAT_OUT)/utilization_bad/extra_cells.odb \
+	  openroad -no_init -exit tests/cases/utilization_bad.tcl
+	@set -o pipefail; \
+	figure=$$(UTIL_LAYOUT=$(UTIL_SLICE_LAYOUT) UTIL_HALO=$(UTIL_SLICE_HALO) UTIL_BAND=$(UTIL_BAND) $(UTIL_CHECK) \
+	  | sed -n 's/.*cells and macros over core \([0-9.]*\)%.*/\1/p'); \
+	[ -n "$$figure" ] || { echo "check_utilization.tcl gave no figure for the slice"; exit 1; }; \
+	UTIL_LAYOUT=$(UTIL_SLICE_LAYOUT) UTIL_HALO=$(UTIL_SLICE_HALO) UTIL_TARGET=$$figure UTIL_BAND=$(UTIL_BAND) \
+	  $(UTIL_CHECK) || { echo "check_utilization.tcl failed the slice at its own figure"; exit 1; }; \
+	if UTIL_LAYOUT=$(FLAT_OUT)/utilization_bad/extra_cells.odb UTIL_HALO=$(UTIL_SLICE_HALO) UTIL_TARGET=$$figure \
+	  UTIL_BAND=$(UTIL_BAND) $(UTIL_CHECK); then \
+	  echo "check_utilization.tcl passed a slice with extra cells"; exit 1; \
+	fi; \
+	echo "check_utilization.tcl failed the slice with extra cells at target $$figure%"
+
+# stand-in inputs from copies of the placed databases, with placement parasitics, in the
+# layout of a sign-off run folder (make flat-timing FLAT_TOP_RUN=build/flat_dev/shp_top ...)
+FLAT_DEV = build/flat_dev
+flat-standin:
+	mkdir -p $(FLAT_DEV)/shp_slice/layout $(FLAT_DEV)/shp_slice/parasitics $(FLAT_DEV)/shp_top/layout $(FLAT_DEV)/shp_top/parasitics
+	cp $(SLICE_RESULTS)/3_place.odb $(FLAT_DEV)/shp_slice_3_place.odb
+	cp $(TOP_RESULTS)/3_place.odb $(FLAT_DEV)/shp_top_3_place.odb
+	FLAT_LAYOUT=$(FLAT_DEV)/shp_slice_3_place.odb FLAT_NETLIST=$(FLAT_DEV)/shp_slice/layout/final.v \
+	  FLAT_SPEF=$(FLAT_DEV)/shp_slice/parasitics/SS.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  FLAT_LIBS="$$($(SLICE_ORFS) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: *//')" \
+	  openroad -no_init -threads 2 -exit scripts/flat_standin.tcl
+	FLAT_LAYOUT=$(FLAT_DEV)/shp_top_3_place.odb FLAT_NETLIST=$(FLAT_DEV)/shp_top/layout/final.v \
+	  FLAT_SPEF=$(FLAT_DEV)/shp_top/parasitics/SS.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  FLAT_LIBS="$$($(SLICE_ORFS) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: *//') $(TOP_VIEWS)/shp_slice_slow.lib" \
+	  openroad -no_init -threads 2 -exit scripts/flat_standin.tcl
+	cp $(FLAT_DEV)/shp_slice/parasitics/SS.spef $(FLAT_DEV)/shp_slice/parasitics/FF.spef
+	cp $(FLAT_DEV)/shp_top/parasitics/SS.spef $(FLAT_DEV)/shp_top/parasitics/FF.spef

@@ -1,0 +1,286 @@
+# One mode at one corner in sta, either flat (FLAT_LEVEL top: the top's netlist with every
+# slice instance as the slice's own netlist and parasitics) or the slice alone
+# (FLAT_LEVEL slice). scripts/flat_timing.py starts the sessions and reads their logs.
+
+proc fail {message} {
+  puts "flat_timing: FAIL $message"
+  exit 1
+}
+
+# with_output_to_variable would hide an error in the command
+proc captured {command} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $command} message]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    fail "$command: $message"
+  }
+  return $text
+}
+
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "input $name is not set"
+  }
+  return $::env($name)
+}
+
+proc need_file {name} {
+  set path [need $name]
+  if {![file isfile $path]} {
+    fail "input $name names no file: $path"
+  }
+  return $path
+}
+
+set level [need FLAT_LEVEL]
+set mode [need FLAT_MODE]
+set corner [need FLAT_CORNER]
+set result_dir [need FLAT_RESULT_DIR]
+set sdc [need_file FLAT_SDC]
+set slice_netlist [need_file FLAT_SLICE_NETLIST]
+set slice_spef [need_file FLAT_SLICE_SPEF]
+if {$level eq "top"} {
+  set top_netlist [need_file FLAT_TOP_NETLIST]
+  set top_spef [need_file FLAT_TOP_SPEF]
+  set instances [need FLAT_INSTANCES]
+} elseif {$level ne "slice"} {
+  fail "FLAT_LEVEL is $level, not top or slice"
+}
+file mkdir $result_dir
+set session ${mode}_$corner
+
+# liberty
+# The kit's clock gate disables its rising arc when ENA or SE is held at 1, so every
+# register behind a gate would go unclocked in shift. Each Liberty file that has this
+# condition is read from a copy without it.
+suppress_msg 1212
+set libraries [need FLAT_LIBS]
+foreach library $libraries {
+  if {![file isfile $library]} {
+    fail "Liberty file $library is missing"
+  }
+  set stream [open $library]
+  if {[string match *.gz $library]} {
+    zlib push gunzip $stream
+  }
+  set text [read $stream]
+  close $stream
+  set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$mended} {
+    file mkdir $result_dir/liberty
+    set library $result_dir/liberty/[file rootname [file tail [string map {.gz ""} $library]]].lib
+    set stream [open $library w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "flat_timing: $mended clock gate arcs mended in [file tail $library]"
+  }
+  read_liberty $library
+}
+
+# netlists
+read_verilog $slice_netlist
+if {$level eq "top"} {
+  read_verilog $top_netlist
+  link_design shp_top
+} else {
+  link_design shp_slice
+}
+
+# parasitics
+proc read_parasitics {spef args} {
+  set stream [open $spef]
+  set divider ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    if {[string match {\*D_NET*} $line]} break
+  }
+  close $stream
+  if {$divider eq ""} {
+    fail "$spef has no *DIVIDER line"
+  }
+  sta::set_path_divider $divider
+  set status [catch {read_spef {*}$args $spef} message]
+  sta::set_path_divider /
+  if {$status} {
+    fail "read_spef $args $spef: $message"
+  }
+}
+if {$level eq "top"} {
+  read_parasitics $top_spef
+  foreach instance $instances {
+    if {[sta::find_instance $instance] eq "NULL"} {
+      fail "no instance $instance in the top"
+    }
+    read_parasitics $slice_spef -path $instance
+  }
+} else {
+  read_parasitics $slice_spef
+}
+
+# annotation
+# A driver with no load has no wire to extract, so only loaded drivers must be annotated.
+set annotation [captured {report_parasitic_annotation -report_unannotated}]
+set section ""
+set counts {}
+set loaded {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+    dict set counts $section $count
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} continue
+  if {$section eq ""} {
+    fail "annotation report line not understood: $line"
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    fail "annotation report names no pin: $name"
+  }
+  set loads 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr loads
+      }
+    }
+    $edges finish
+  }
+  if {$loads || $section eq "partially unannotated"} {
+    lappend loaded "$name ($section)"
+  }
+}
+foreach section {unannotated {partially unannotated}} {
+  if {![dict exists $counts $section]} {
+    fail "report_parasitic_annotation gave no count of $section drivers"
+  }
+}
+puts [format "flat_timing: annotation unannotated %d partial %d loaded %d" \
+  [dict get $counts unannotated] [dict get $counts {partially unannotated}] [llength $loaded]]
+if {[llength $loaded]} {
+  puts "flat_timing: loaded drivers without parasitics, first: [lrange $loaded 0 9]"
+  fail "[llength $loaded] loaded drivers have no parasitics"
+}
+
+# constraints
+set ::SIGNOFF_MODE $mode
+set ::SIGNOFF_CORNER $corner
+set ::SIGNOFF_ROLE [dict get {SS slow FF fast TT typical} $corner]
+foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
+  set ::env($name) [set ::$name]
+}
+set ideal [expr {[info exists ::env(FLAT_CLOCKS)] && $::env(FLAT_CLOCKS) eq "ideal"}]
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
+if {$level eq "top"} {
+  # The top's SDC sees each slice as its Liberty view, so the slices' SRAMs get the
+  # 10% of the slice's own SDC here.
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+}
+if {[info exists ::env(FLAT_EXTRA_TCL)] && $::env(FLAT_EXTRA_TCL) ne ""} {
+  puts "flat_timing: sourcing $::env(FLAT_EXTRA_TCL)"
+  source $::env(FLAT_EXTRA_TCL)
+}
+
+# unclocked registers
+# A register clock pin that no rising edge reaches is untimed, whatever the slack says.
+set unclocked [captured {check_setup -verbose -no_clock}]
+set count 0
+foreach line [split $unclocked \n] {
+  if {[regexp {(\d+) unclocked register} $line -> count]} break
+}
+set clock_pins [all_registers -clock_pins]
+set unreached 0
+foreach pin $clock_pins {
+  if {[get_property $pin arrival_max_rise] in {INF -INF}} {
+    incr unreached
+  }
+}
+puts "flat_timing: unclocked $count, register clock pins [llength $clock_pins], without a rising edge $unreached"
+
+# slack
+report_worst_slack -max -digits 2
+report_tns -max -digits 2
+report_worst_slack -min -digits 2
+report_tns -min -digits 2
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -digits 1 -fields {cap slew fanout}
+report_checks -path_delay min -digits 1 -fields {cap slew fanout}
+
+# port slack
+proc worst {pins side} {
+  foreach pin $pins {
+    if {[get_property $pin is_clock]} {
+      return clock
+    }
+  }
+  set worst INF
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc leaf_loads {net} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin is_hierarchical]} {
+      lappend loads {*}[leaf_loads [get_nets [get_full_name $pin]]]
+    } else {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+set table [open $result_dir/$session.ports.tsv w]
+puts $table "instance\tport\tdirection\tloads\tsetup_ps\thold_ps"
+if {$level eq "top"} {
+  foreach instance $instances {
+    foreach pin [get_pins $instance/*] {
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        set loads [leaf_loads [get_nets $instance/$port]]
+      } else {
+        set loads [lmap load [leaf_loads [get_nets -of_objects $pin]] {
+          if {[string match $instance/* [get_full_name $load]]} continue
+          set load
+        }]
+      }
+      puts $table [join [list $instance $port $direction [llength $loads] [worst $loads max] [worst $loads min]] \t]
+    }
+  }
+} else {
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+      set loads [leaf_loads [get_nets [get_full_name $port]]]
+      set setup [worst $loads max]
+      set hold [worst $loads min]
+    } else {
+      set loads [list $port]
+      set setup [get_property $port slack_max]
+      set hold [get_property $port slack_min]
+    }
+    puts $table [join [list - [get_full_name $port] $direction [llength $loads] $setup $hold] \t]
+  }
+}
+puts $table "end"
+close $table
+
+puts "flat_timing: session $session done"
+exit 0
