@@ -1,4 +1,4 @@
-include = "signoff/shp_slice.limits.toml"
+include = ["signoff/shp_slice.limits.toml", "signoff/shp_slice.ir.toml"]
 design = "designs/shp_slice.json"
 
 [files]

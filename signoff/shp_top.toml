@@ -1,4 +1,4 @@
-include = "signoff/shp_top.limits.toml"
+include = ["signoff/shp_top.limits.toml", "signoff/shp_top.ir.toml"]
 design = "designs/shp_top.json"
 
 [files]
