@@ -80,13 +80,21 @@ its floorplan check, the top through its floorplan with its own check, and
 `make slice-picture` and `make top-picture` draw the pictures under `doc/images`.
 
 The project's own checks each have a target that runs them on a spoiled input, on which
-they must fail: `make top-check-floorplan-bad`, `make vt-check-bad`, `make reset-x-bad`
-and `make slice-scan-shift-bad`. `make vt-check` holds both placed levels to the SLVT
+they must fail: `make top-check-floorplan-bad`, `make vt-check-bad`, `make reset-x-bad`,
+`make slice-scan-shift-bad`, `make flat-timing-bad`, `make port-slack-bad` and
+`make utilization-bad`. `make vt-check` holds both placed levels to the SLVT
 share. `make slice-cts` stitches the slice's four scan chains by location
 (`flow/scripts/slice_scan_chains.tcl`) and builds its clock tree, and `make
 slice-scan-shift` shifts random data through every chain in a gate-level simulation.
 `make slice-grt` carries the slice through global route. `make slice-route` and
 `make slice-final` go on to detailed routing and GDS, and have not been run yet.
+
+`make flat-timing` times the top flat in `sta`, with each of the six slices as the
+slice's own netlist and parasitics, from the layout and parasitics of both levels'
+sign-off runs (`FLAT_TOP_RUN`, `FLAT_SLICE_RUN`). `make port-slack` compares the slack of
+every slice port there with the slice alone, and `make utilization` measures both routed
+databases. They have been tried only on stand-ins from the placed databases
+(`make flat-standin`, runs record Flat timing, port slack and utilization).
 
 `build/` may be a link to a folder elsewhere, so that results survive a new checkout.
 Every stage reruns only when the content of its inputs changes.
