@@ -159,3 +159,9 @@ port budgets among all registers of the flat netlist, the slices' included, whil
 top's sign-off takes it among the top's own, so the top's port slacks will differ by
 that offset. Clock skew between the top and the slices, which is what the flat run is
 chiefly for, is not seen with ideal clocks. The FF parasitics equal the SS ones here.
+
+The propagated clocks of the default were tried once, in ``func`` at SS with the slice's
+``4_cts.odb`` (written 24 December 00:34, sha256 d4dfdd4661ac) in the placed top. The
+session ran to its end with every loaded driver annotated, but the top has no tree, so
+its single ``clk`` net gave the slices 12.7 ns of insertion and the slacks (-10,814 ps
+setup) say nothing about the design.

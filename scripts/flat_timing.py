@@ -130,7 +130,8 @@ def main():
                      f"clocks {args.clocks}\n")
         stream.write("\t".join(["mode", "corner"] + list(FIGURES)) + "\n")
         for mode, corner, figures in rows:
-            values = [f"{figures[name]:.2f}" if name in figures else "-" for name in FIGURES]
+            values = [("-" if name not in figures else f"{figures[name]:.2f}" if name.endswith("_ps")
+                       else f"{figures[name]:.0f}") for name in FIGURES]
             stream.write("\t".join([mode, corner] + values) + "\n")
         stream.write(f"result\t{'FAIL' if problems else 'PASS'}\t{len(problems)} problems\n")
     print(summary.read_text(), end="")
