@@ -100,10 +100,17 @@ proc read_parasitics {spef args} {
     fail "$spef has no *DIVIDER line"
   }
   sta::set_path_divider $divider
+  sta::redirect_string_begin
   set status [catch {read_spef {*}$args $spef} message]
+  set warnings [sta::redirect_string_end]
   sta::set_path_divider /
+  puts -nonewline $warnings
   if {$status} {
     fail "read_spef $args $spef: $message"
+  }
+  set missing [regexp -all -line {not found\.?$} $warnings]
+  if {$missing} {
+    fail "$spef $args names $missing nets or pins that the netlist does not have"
   }
 }
 if {$level eq "top"} {
