@@ -11,7 +11,7 @@ and a third measures the utilization of each level.
 
 Runs: ``make port-slack`` (which runs ``make flat-timing`` first), ``make flat-timing-bad``,
 ``make port-slack-bad``, ``make utilization`` and ``make utilization-bad`` at commit
-43e6aab, two threads, with the stand-in inputs below in place of the sign-off run folders
+8ecd1f6, two threads, with the stand-in inputs below in place of the sign-off run folders
 and the routed databases::
 
     make port-slack FLAT_TOP_RUN=build/flat_dev/shp_top FLAT_SLICE_RUN=build/flat_dev/shp_slice \
@@ -56,7 +56,10 @@ a rising edge while the worst slack stayed at 159.9 ps, so every session counts 
 and fails on any.
 
 Every loaded driver was annotated. The 802 drivers without parasitics have no load (the
-slices' unused SRAM outputs, the unstitched ``scan_in`` ports and unused top inputs).
+slices' unused SRAM outputs, the unstitched ``scan_in`` ports and unused top inputs). A
+net that crosses a slice's edge takes its wire from both files: the flat run gives
+``g_slice[2].u_link_station.down_data[5]`` 1.584 fF of wire, the top's 1.484 fF and the
+slice's ``in_row[5]`` 0.099 fF.
 
 ====== ====== ============ ============ =========== =========== =====================================
 Mode   Corner Setup WNS ps Setup TNS ps Hold WNS ps Hold TNS ps Worst endpoint
@@ -141,12 +144,13 @@ Target                           Input                                          
 ================================ ================================================ ====================================================
 ``make flat-timing-bad``         slice SS SPEF removed                            ``input FLAT_SLICE_SPEF names no file``
 ``make flat-timing-bad``         every 20th net cut from the slice SS SPEF        ``11289 loaded drivers have no parasitics``
+``make flat-timing-bad``         a net of no netlist added to the slice SS SPEF   ``names 2 nets or pins that the netlist does not have``
 ``make flat-timing-bad``         a slack line ``worst slack max n/a``             ``line not understood``
 ``make port-slack-bad``          943 ps on the wire into ``u_slice_2/in_row[5]``  -210.1 ps flat against 261.1 ps alone, 471.2 ps worse
 ``make utilization-bad``         6,101 BUFx16f (1,957 um2) added to the slice     67.5% against the slice's own 57.5% +/- 2
 ================================ ================================================ ====================================================
 
-Each failed as expected, and each target exited 0. OpenSTA 3.1.0 has no
+Each failed as expected, with the message shown, and each target exited 0. OpenSTA 3.1.0 has no
 ``set_annotated_delay``, so the delayed wire is a ``set_assigned_delay -net -max``.
 
 Not checked

@@ -22,7 +22,7 @@ Commit     Level    Run                          Stage           WNS ps   TNS ps
 85f977c+   top      egress registers fenced      repair, place   -4.1     -10.8                     legalization failed
 93afb0f    slice    chains, repair after tree    clock tree      -91.8    -691.4     -6.3                      3,614 flops in 4 chains
 93afb0f    slice    chains, repair after tree    global route    -210.5   -2,288     -225.9  0                 stopped in hold repair
-43e6aab    flat     stand-in, placed levels      flat in sta     -35.5    -345.1     -4.8                      slice 57.5%, top 71.6%
+8ecd1f6    flat     stand-in, placed levels      flat in sta     -35.5    -345.1     -4.8                      slice 57.5%, top 71.6%
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
