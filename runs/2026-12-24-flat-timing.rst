@@ -150,8 +150,8 @@ Target                           Input                                          
 ``make utilization-bad``         6,101 BUFx16f (1,957 um2) added to the slice     67.5% against the slice's own 57.5% +/- 2
 ================================ ================================================ ====================================================
 
-Each failed as expected, with the message shown, and each target exited 0. OpenSTA 3.1.0 has no
-``set_annotated_delay``, so the delayed wire is a ``set_assigned_delay -net -max``.
+Each failed as expected, with the message shown, and each target exited 0. OpenSTA 3.1.0
+has no ``set_annotated_delay``, so the delayed wire is a ``set_assigned_delay -net -max``.
 
 Not checked
 -----------
