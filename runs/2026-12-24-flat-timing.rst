@@ -22,6 +22,10 @@ and the routed databases::
 Neither level is routed, so **every figure here comes from placement parasitics and
 ideal clocks on a stand-in, and none is a sign-off figure.**
 
+The top's two SDCs in the working tree held a change not yet committed, which moves the
+ports of scan chain 15 to ``apb_pclk``. A first run of the same sessions before that
+change gave the same figures in ``func`` and in ``shift`` at SS.
+
 Stand-in inputs
 ---------------
 
