@@ -54,7 +54,16 @@ module shp_drain (
     assign above[d] = group_above[d/16] || (group_equal[d/16] && lane_at_or_above[d%16]);
   end
 
-  assign candidates = map & above;
+  // The map is searched from a register, because the buffer select and its fanout left
+  // too little of the period. The copy is a cycle old, which is safe because the scan
+  // rewrites a word of the map only once the search position has passed it.
+  logic [255:0] map_held;
+
+  always_ff @(posedge clk) begin
+    map_held <= map;
+  end
+
+  assign candidates = map_held & above;
 
   always_comb begin
     for (int g = 0; g < 16; g++) group_any[g] = |candidates[16*g +: 16];
