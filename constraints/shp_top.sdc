@@ -52,11 +52,19 @@ set_output_delay {*}$outside -max 425 [get_ports {ring_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out[*]}]
 
 # scan, 40% of the period
+# Chain 15 holds the apb_pclk flops, so its two ports are timed on apb_pclk with the
+# APB ports, and chains 0 to 14 on clk.
+set scan_clk_in {}
+set scan_clk_out {}
+for { set chain 0 } { $chain < 15 } { incr chain } {
+  lappend scan_clk_in "scan_in\[$chain\]"
+  lappend scan_clk_out "scan_out\[$chain\]"
+}
 set scan_max [expr { 0.4 * [get_property [get_clocks clk] period] }]
-set_input_delay {*}$outside -max $scan_max [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max $scan_max [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $scan_max [get_ports [concat scan_en $scan_clk_in]]
+set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $scan_clk_in]]
+set_output_delay {*}$outside -max $scan_max [get_ports $scan_clk_out]
+set_output_delay {*}$outside -min 0 [get_ports $scan_clk_out]
 
 # APB, 4 ns of the 10 ns period
 set apb_outside [at_mean_arrival apb_pclk]
@@ -66,6 +74,13 @@ set_input_delay {*}$apb_outside -max 4000 $apb_in
 set_input_delay {*}$apb_outside -min 0 $apb_in
 set_output_delay {*}$apb_outside -max 4000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
+
+# scan chain 15, 40% of the apb_pclk period
+set apb_scan_max [expr { 0.4 * [get_property [get_clocks apb_pclk] period] }]
+set_input_delay {*}$apb_outside -max $apb_scan_max [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_outside -max $apb_scan_max [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n and apb_presetn are asynchronous and reach only the RESETN and SETN pins of

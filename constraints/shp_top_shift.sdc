@@ -32,10 +32,18 @@ set outside [at_mean_arrival clk]
 set shift_max [expr { 0.4 * [get_property [get_clocks clk] period] }]
 
 # scan
-set_input_delay {*}$outside -max $shift_max [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $shift_max [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Chain 15 holds the apb_pclk flops, so its two ports are timed on apb_pclk with the
+# APB ports, and chains 0 to 14 on clk.
+set scan_clk_in {}
+set scan_clk_out {}
+for { set chain 0 } { $chain < 15 } { incr chain } {
+  lappend scan_clk_in "scan_in\[$chain\]"
+  lappend scan_clk_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max $shift_max [get_ports $scan_clk_in]
+set_input_delay {*}$outside -min 0 [get_ports $scan_clk_in]
+set_output_delay {*}$outside -max $shift_max [get_ports $scan_clk_out]
+set_output_delay {*}$outside -min 0 [get_ports $scan_clk_out]
 
 # functional ports on clk
 # They carry no shift data, but their registers are still clocked, so they keep 40%
@@ -59,6 +67,13 @@ set_input_delay {*}$apb_outside -max 4000 $apb_in
 set_input_delay {*}$apb_outside -min 0 $apb_in
 set_output_delay {*}$apb_outside -max 4000 $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_out
+
+# scan chain 15, 40% of the apb_pclk period
+set apb_shift_max [expr { 0.4 * [get_property [get_clocks apb_pclk] period] }]
+set_input_delay {*}$apb_outside -max $apb_shift_max [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_outside -max $apb_shift_max [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # APB to core handshake
 # The same crossings as in the functional mode, bounded by the same 943 ps, the

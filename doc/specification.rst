@@ -220,6 +220,21 @@ before it, so the shift data is inverted at every stage, and each chain reaches 
 adds its own chains, 16 in all, with the ``apb_pclk`` flops on chains of their own. Clock
 gates are ``ICGx1`` cells behind ``shp_clock_gate``, with the test enable on ``scan_en``.
 
+============ ====================================== ==========================================
+Chains       Path                                   Flops
+============ ====================================== ==========================================
+0 to 3       chain *n* of slices 0, 1 and 2         2,709 or 2,712
+4 to 7       chain *n* - 4 of slices 3, 4 and 5     2,709 or 2,712
+8 to 14      the top's ``clk`` flops                1,273 or 1,274
+15           the top's ``apb_pclk`` flops           84
+============ ====================================== ==========================================
+
+The top's own chains are stitched by location on the placed top. The ``clk`` flops are
+taken in a serpentine over columns of 4.32 um from the west edge to the east edge and
+dealt to chains 8 to 14 in turn, so that every chain runs from its ``scan_in`` pin on the
+west edge to its ``scan_out`` pin on the east edge. Each chain starts at a buffer next to
+its ``scan_in`` pin and ends at a buffer next to its ``scan_out`` pin.
+
 Floorplan
 ---------
 

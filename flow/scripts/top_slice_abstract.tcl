@@ -24,6 +24,16 @@ foreach command {set_driving_cell set_load} {
   rename $command sdc_$command
   proc $command { args } [list puts "top_slice_abstract: $command skipped"]
 }
+# A slice with its clock tree is timed with the tree propagated, so that the arcs and
+# the clock tree paths of the view count from the clk pin, as the top's tree needs.
+set tree 0
+foreach inst [$block getInsts] {
+  if { [string match clkbuf_* [$inst getName]] } {
+    set tree 1
+    break
+  }
+}
+set ::clock_tree_built $tree
 read_sdc $::env(SLICE_SDC)
 foreach command {set_driving_cell set_load} {
   rename $command {}
@@ -31,8 +41,18 @@ foreach command {set_driving_cell set_load} {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne "" } {
+  read_spef $::env(SLICE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
+if { $tree } {
+  set_propagated_clock [all_clocks]
+  report_clock_latency -clock clk -digits 1
+} else {
+  puts "top_slice_abstract: no clock tree in [file tail $::env(SLICE_ODB)], the clock stays ideal"
+}
 
 write_timing_model -library_name shp_slice_$corner -cell_name shp_slice \
   $::env(ABSTRACT_DIR)/shp_slice_$corner.lib
