@@ -384,9 +384,11 @@ module shp_batch_engine (
     assign scatter_store  = scatter_output_wen && scatter_buffer == 1'(b);
     assign drain_fetch    = drain_output_ren && drain_buffer == 1'(b);
 
+    // The macros stay idle in reset, because registers without a reset can request a
+    // read and a write of one word at the same edge from their power-up state.
     shp_sram_sp_256x128 u_staging (
       .clk   (clk),
-      .ce    (fill_write || scatter_fetch),
+      .ce    (rst_n && (fill_write || scatter_fetch)),
       .we    (fill_write),
       .addr  (fill_write ? fill_addr : scatter_staging_addr),
       .wdata (head_row),
@@ -395,29 +397,29 @@ module shp_batch_engine (
 
     shp_sram_tp_64x64 u_histogram (
       .clk   (clk),
-      .wen   (count_hist_wen && count_hist_wbuffer == 1'(b)),
+      .wen   (rst_n && count_hist_wen && count_hist_wbuffer == 1'(b)),
       .waddr (count_hist_waddr),
       .wdata (count_hist_wdata),
       .wmask (count_hist_wmask),
-      .ren   (count_read || scan_read),
+      .ren   (rst_n && (count_read || scan_read)),
       .raddr (scan_read ? scan_read_word : count_hist_raddr),
       .rdata (histogram_rdata[b])
     );
 
     shp_sram_tp_64x64 u_offset (
       .clk   (clk),
-      .wen   (scan_write || scatter_update),
+      .wen   (rst_n && (scan_write || scatter_update)),
       .waddr (scan_write ? scan_table_word : scatter_offset_waddr),
       .wdata (scan_write ? scan_offset_wdata : scatter_offset_wdata),
       .wmask (scan_write ? 64'hffff_ffff_ffff_ffff : scatter_offset_wmask),
-      .ren   (scatter_lookup || drain_lookup),
+      .ren   (rst_n && (scatter_lookup || drain_lookup)),
       .raddr (drain_lookup ? drain_offset_raddr : scatter_offset_raddr),
       .rdata (offset_rdata[b])
     );
 
     shp_sram_sp_256x128 u_output (
       .clk   (clk),
-      .ce    (scatter_store || drain_fetch),
+      .ce    (rst_n && (scatter_store || drain_fetch)),
       .we    (scatter_store),
       .addr  (scatter_store ? scatter_output_addr : drain_output_addr),
       .wdata (scatter_output_wdata),

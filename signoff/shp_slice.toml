@@ -53,3 +53,10 @@ input_ns = [0.0, 4.0]
 output_ns = [-0.040, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 14.0
+
+# scan chains are stitched on the placed database, ahead of the clock tree
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the four scan chains are stitched by location on the placed slice, after synthesis"
