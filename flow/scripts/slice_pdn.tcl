@@ -18,6 +18,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # the offset puts each strap's centre on an M5 track (0.012 um + n x 0.048 um)
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.568 -pitch 5.376 -offset 1.356 -starts_with POWER
+
+# A second set halfway between puts two straps of each net in every 5.376 um. The first
+# routed slice drew 68.7 mW in sign-off's power run, twice the estimate above, and its
+# static drop reached 4.3% under the table SRAMs, whose current enters at one point of
+# their M4 rails. The first set stays where it is, so the top's vias still land on it.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.568 -pitch 5.376 -offset 2.700 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
