@@ -3,3 +3,8 @@
 # because scan_en is static in the functional mode and has 10 ns in the shift mode.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# With 12-sink clock leaves, global route ended with 4 overflows on M3 (43.6% used)
+# at the platform's 0.25 adjustment. Detailed routing of the slice converged in its first
+# run with M3 at 38%, so M3 gets a smaller reserve.
+set_global_routing_layer_adjustment M3 0.15
