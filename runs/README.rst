@@ -4,7 +4,8 @@ Runs
 One row a run that decided something. A ``+`` after a commit marks a run on files that
 the next commit changed. WNS and TNS are setup at SS with the flow's SDC
 (scan flops, clock gates, 5% OCV, 28 ps uncertainty) and estimated parasitics; hold is
-at FF before the clock tree. Overflow and DRC are empty until a run reaches routing.
+at FF before the clock tree and propagated after it. Sign-off rows give sign-off's own
+figures with extracted parasitics. Overflow and DRC are empty until a run reaches routing.
 
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 Commit     Level    Run                          Stage           WNS ps   TNS ps     Hold ps Overflow DRC   Area
@@ -22,6 +23,11 @@ Commit     Level    Run                          Stage           WNS ps   TNS ps
 85f977c+   top      egress registers fenced      repair, place   -4.1     -10.8                     legalization failed
 93afb0f    slice    chains, repair after tree    clock tree      -91.8    -691.4     -6.3                      3,614 flops in 4 chains
 93afb0f    slice    chains, repair after tree    global route    -210.5   -2,288     -225.9  0                 stopped in hold repair
+142b35d    slice    SRAM clocks on leaves        clock tree      -46.3    -141.2     +4.6                      4,687 hold buffers
+52912bc    slice    key registered in lane       clock tree      -1.3     -1.6       +9.4                      4,263 hold buffers
+52912bc    slice    key registered in lane       global route    -122.9   -1,613     +10.0   0
+52912bc    slice    key registered in lane       detailed route                                       0     245,494 um of wire
+52912bc    slice    key registered in lane       sign-off        -183.3   -2,991     -6.7          0     5,127 um2, 68.7 mW
 8ecd1f6    flat     stand-in, placed levels      flat in sta     -35.5    -345.1     -4.8                      slice 57.5%, top 71.6%
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
@@ -34,4 +40,5 @@ Records
 * Top placement: ``2026-12-23-top-placement.rst``
 * Slice scan chains, clock tree and global route: ``2026-12-23-slice-clock-tree.rst``
 * Coverage of the benches: ``2026-12-24-coverage.rst``
+* Slice clock tree, routing and first sign-off run: ``2026-12-24-slice-route.rst``
 * Flat timing, port slack and utilization, a trial on stand-in inputs: ``2026-12-24-flat-timing.rst``

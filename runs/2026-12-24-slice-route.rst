@@ -1,0 +1,81 @@
+Slice clock tree, routing and first sign-off run
+===============================================
+
+Runs: ``make slice-cts``, ``make slice-grt`` and ``make slice-route`` at four threads to
+the clock tree and eight from global route, then the flow's final stage and
+``signoff run signoff/shp_slice.toml -j 4`` on the routed slice of commit 52912bc.
+
+SRAM clock pins on the register tree
+------------------------------------
+
+The tree builder gave the 12 SRAM clock pins a macro tree of their own, which arrived up
+to 340 ps after the registers once routed. ``slice_cts_setup.tcl`` now takes the pins
+off the clock net before the tree, and ``slice_cts_repair.tcl`` joins each one to the
+nearest register leaf below the same root after it::
+
+    slice_cts_repair: u_engine/g_buffer\[0\].u_histogram/u_macro/wclk on clknet_leaf_26_clk_regs, 6.2 um from its driver
+    slice_cts_repair: u_engine/g_buffer\[0\].u_staging/u_macro/clk on clknet_leaf_3_clk_regs, 47.3 um from its driver
+
+The tree is also built for M5 wires (``set_wire_rc -clock -layer M5``). The worst path
+after the tree was then the counting lane's first multiply, fed from the link input's
+skid multiplexer. Commit 52912bc registers the key ahead of the lane (count tail 10 of
+10 cycles, close latency 83, batch period still 291).
+
+Global route
+------------
+
+With the parasitics of global route, long nets on M2 and M3 made the placed slice miss
+setup by 715 ps in a session of its own. With ``-resistance_aware`` the same database
+gave -329 ps, so the flow now sets ``ENABLE_RESISTANCE_AWARE``. The remaining misses
+after the repair of global route were the drain's search of the occupancy map
+(``drain_buffer`` through the 256-bit map multiplexer into the next-destination encoder
+and back to ``position``, -182 ps). Commit aeb754f searches a copy of the map one cycle
+old, which the scan's trailing of the drain makes safe.
+
+=========================== ============ ============ ============ ============
+Stage (commit)              WNS ps       TNS ps       Hold ps      Overflow
+=========================== ============ ============ ============ ============
+clock tree (93afb0f)        -91.8        -691.4       -6.3
+clock tree, SRAM pins       -46.3        -141.2       +4.6
+  on leaves (142b35d)
+placement (52912bc)         -1.6         -2.2         -4.6
+clock tree (52912bc)        -1.3         -1.6         +9.4
+global route (52912bc)      -122.9       -1,613       +10.0        0
+=========================== ============ ============ ============ ============
+
+Detailed routing of 52912bc converged in 20.7 minutes with no violations and 245,494 um
+of wire. The final stage wrote the GDS.
+
+First sign-off run
+------------------
+
+The run on that GDS passed lock, placement, grid, size, design, structure, crossings,
+lvs, parasitics, corners, macros, exceptions, constrained, coverage, sdc, power, bench,
+routing, drc, mutants and goals. It failed these, and each led to a change:
+
+====================== ============================================================ ======================
+Check                  Tool's line                                                  Change
+====================== ============================================================ ======================
+slack                  setup/func/SS: -0.18326 ns, drain_buffer to position[6]      map copy (aeb754f)
+slack                  output_hold/func/FF: -0.006745 ns, 36 of 146 endpoints       open
+electrical             slew/func/SS: 88 pins over, worst 0.4088 ns (at most 0.32)   repair margins (bd8b673)
+clocks                 slew/func/TT: 108.94 ps (at most 60), 104 of 3680 pins       12-sink leaves (bd8b673)
+clocks                 port_skew/func/SS: 0.051067 ns (at most 0.04715), 1 register open
+gatesim                fails from ones: histogram word 63 read and written at once  SRAMs idle in reset (bd8b673)
+equiv, rtl             scan_out[0..3] and every register's next state differ        [[inserted]] (bd8b673)
+ir                     drop/VDD: 4.3139 % (at most 1), 30.2 mV at an offset SRAM    second M5 strap set (0a0653c)
+record                 runs/signoff.csv has no row for shp_slice                    recorded at the end
+====================== ============================================================ ======================
+
+The power run gave 68.7 mW for the slice, twice the estimate that sized the grid. The
+drop is worst at the table SRAMs, whose current enters at one point of their M4 rails.
+
+The smaller clock leaves and the second strap set left global route with 3 overflows
+(GRT-0116), once with M3 at a 0.15 reserve as well. The flow now lets global route end
+with them and leaves them to detailed routing.
+
+An ECO after detailed routing was tried in a session of its own on this slice: extracted
+parasitics, ``repair_design`` and ``repair_timing`` under ``global_route
+-start_incremental``, wires of the 362 changed nets destroyed, then ``detailed_route``.
+The router reported 385,845 violations at 30% of its first iteration and was stopped.
+The script was not kept, and the flow has no ECO stage yet.
