@@ -219,3 +219,19 @@ flat-standin:
 	  openroad -no_init -threads 2 -exit scripts/flat_standin.tcl
 	cp $(FLAT_DEV)/shp_slice/parasitics/SS.spef $(FLAT_DEV)/shp_slice/parasitics/FF.spef
 	cp $(FLAT_DEV)/shp_top/parasitics/SS.spef $(FLAT_DEV)/shp_top/parasitics/FF.spef
+
+# Every level from its sources to GDS, the sign-off run of each, and the project's own
+# checks. Each step runs even when one before it fails, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	step() { echo "== $$*"; "$$@" || { echo "== failed: $$*"; status=1; }; }; \
+	step $(MAKE) --no-print-directory slice-final; \
+	step $(SIGNOFF) run signoff/shp_slice.toml -j $(SIGNOFF_JOBS); \
+	step $(MAKE) --no-print-directory top-abstract TOP_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb; \
+	step $(MAKE) --no-print-directory top-gds; \
+	step $(SIGNOFF) run signoff/shp_top.toml -j $(SIGNOFF_JOBS); \
+	for check in slice-scan-shift vt-check flat-timing port-slack utilization; do \
+	  step $(MAKE) --no-print-directory $$check; \
+	done; \
+	exit $$status
