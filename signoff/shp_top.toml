@@ -27,3 +27,10 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "shp_slice"
 lef = "build/shp_top/slice_abstract/shp_slice.lef"
 lib = { slow = "build/shp_top/slice_abstract/shp_slice_slow.lib", typical = "build/shp_top/slice_abstract/shp_slice_typical.lib", fast = "build/shp_top/slice_abstract/shp_slice_fast.lib" }
+
+# scan chains are stitched on the placed top, ahead of the clock tree
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched by location and joined through each row of slices on the placed top, after synthesis"
