@@ -226,7 +226,7 @@ flat-standin:
 signoff:
 	@status=0; \
 	step() { echo "== $$*"; "$$@" || { echo "== failed: $$*"; status=1; }; }; \
-	step $(MAKE) --no-print-directory slice-final; \
+	step $(MAKE) --no-print-directory slice-views; \
 	step $(SIGNOFF) run signoff/shp_slice.toml -j $(SIGNOFF_JOBS); \
 	step $(MAKE) --no-print-directory top-abstract TOP_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb; \
 	step $(MAKE) --no-print-directory top-gds; \

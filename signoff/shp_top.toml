@@ -22,12 +22,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-# views that make top-abstract writes from the routed slice, one corner a session
+# views of the routed slice (make slice-views), one corner a session
 [[macro]]
 name = "shp_slice"
 gds = "build/shp_slice/results/asap7/shp_slice/base/6_final.gds"
-lef = "build/shp_top/slice_abstract/shp_slice.lef"
-lib = { slow = "build/shp_top/slice_abstract/shp_slice_slow.lib", typical = "build/shp_top/slice_abstract/shp_slice_typical.lib", fast = "build/shp_top/slice_abstract/shp_slice_fast.lib" }
+lef = "build/shp_slice/views/shp_slice.lef"
+lib = { slow = "build/shp_slice/views/shp_slice_slow.lib", typical = "build/shp_slice/views/shp_slice_typical.lib", fast = "build/shp_slice/views/shp_slice_fast.lib" }
 
 # scan chains are stitched on the placed top, ahead of the clock tree
 [[inserted]]
