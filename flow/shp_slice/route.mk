@@ -4,6 +4,3 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Long nets went to M2 and M3 and were timed at up to 0.7 ns over budget with their
 # resistance, against 0.33 ns when the router weighs resistance (4_cts.odb, same session).
 export ENABLE_RESISTANCE_AWARE = 1
-# With the smaller clock leaves and the second set of M5 straps, global route ended with
-# 3 overflows of 1.48 million tracks. Detailed routing is left to resolve those few.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion
