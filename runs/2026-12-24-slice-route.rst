@@ -58,8 +58,8 @@ Check                  Tool's line                                              
 ====================== ============================================================ ======================
 slack                  setup/func/SS: -0.18326 ns, drain_buffer to position[6]      map copy (aeb754f)
 slack                  output_hold/func/FF: -0.006745 ns, 36 of 146 endpoints       open
-electrical             slew/func/SS: 88 pins over, worst 0.4088 ns (at most 0.32)   repair margins (bd8b673)
-clocks                 slew/func/TT: 108.94 ps (at most 60), 104 of 3680 pins       12-sink leaves (bd8b673)
+electrical             slew/func/SS: 88 pins over, worst 0.4088 ns (at most 0.32)   open (1)
+clocks                 slew/func/TT: 108.94 ps (at most 60), 104 of 3680 pins       open (1)
 clocks                 port_skew/func/SS: 0.051067 ns (at most 0.04715), 1 register open
 gatesim                fails from ones: histogram word 63 read and written at once  SRAMs idle in reset (bd8b673)
 equiv, rtl             scan_out[0..3] and every register's next state differ        [[inserted]] (bd8b673)
@@ -70,9 +70,12 @@ record                 runs/signoff.csv has no row for shp_slice                
 The power run gave 68.7 mW for the slice, twice the estimate that sized the grid. The
 drop is worst at the table SRAMs, whose current enters at one point of their M4 rails.
 
-The smaller clock leaves and the second strap set left global route with 3 overflows
-(GRT-0116), once with M3 at a 0.15 reserve as well. The flow now lets global route end
-with them and leaves them to detailed routing.
+(1) Commit bd8b673 tried leaves of at most 12 sinks within 25 um and 20% slew and
+capacitance margins in the repairs. With the second strap set they left global route
+with 3 overflows (GRT-0116), also with M3 at a 0.15 reserve. Allowed to end with them,
+global route took 1,209 s in ``repair_design`` (138 s before) and then over 20 minutes in
+the first incremental reroute, and was stopped. Commit 76b38bb takes the leaves and
+margins out again, so both slew misses stay open.
 
 An ECO after detailed routing was tried in a session of its own on this slice: extracted
 parasitics, ``repair_design`` and ``repair_timing`` under ``global_route
