@@ -1,6 +1,7 @@
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/scripts/slice_grt_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# Long nets went to M2 and M3 and were timed at up to 0.7 ns over budget with their
-# resistance, against 0.33 ns when the router weighs resistance (4_cts.odb, same session).
-export ENABLE_RESISTANCE_AWARE = 1
+# Weighing resistance in global route took the first routed slice's worst path from
+# -0.7 to -0.33 ns before repair, but on the slice of commit 76b38bb the repair's
+# incremental reroute stopped with GRT-0183 (heap underflow in 3D maze routing), so the
+# router runs without it.
