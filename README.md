@@ -47,6 +47,23 @@ placement parasitics, and the top's slices are their placed slice's abstract.
 
 The run table and the records of the runs are in `runs/`.
 
+## RTL freeze
+
+The RTL is frozen at commit bd8b673. The last changes before it came from the first
+routed slice and its sign-off run (runs record Slice clock tree, routing and first
+sign-off run): the counting lane registers its key (52912bc), the drain searches a copy
+of the occupancy map (aeb754f), and the SRAMs stay idle in reset (bd8b673). From here an
+RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The slice outline follows from a utilization of 54% of standard cells and macros over the
+core at the first synthesis, and the top's from the slices, the 44 um spine and the
+channels in a 2:1 rectangle (specification, sections Slice and Top of the floorplan):
+
+| Level | Width | Height | Die area |
+|---|---|---|---|
+| `shp_slice` | 170.208 um | 116.64 um | 19,853.06 um2 |
+| `shp_top` | 594.56 um | 297.28 um | 176,750.80 um2 |
+
 ## Layout of the repository
 
 | Folder | Contents |
