@@ -23,6 +23,10 @@ Commit     Level    Run                          Stage           WNS ps   TNS ps
 85f977c+   top      egress registers fenced      repair, place   -4.1     -10.8                     legalization failed
 93afb0f    slice    chains, repair after tree    clock tree      -91.8    -691.4     -6.3                      3,614 flops in 4 chains
 93afb0f    slice    chains, repair after tree    global route    -210.5   -2,288     -225.9  0                 stopped in hold repair
+c92197e+   top      tree on placed slice view    clock tree                                                stopped, RSZ-0060 at 10,323 hold buffers
+c92197e+   top      builder's slice latency      clock tree      -1,338                                    before repair, gate enables -330.6, stopped
+89f5ad3    top      own slice tree, root delay   clock tree      -79.2    -747.7     -6.3                      11,100 hold buffers
+675e1a7    top      repair held to setup         global route    -107.3   -1,140     -42.6   0                 1.15 m of wire
 142b35d    slice    SRAM clocks on leaves        clock tree      -46.3    -141.2     +4.6                      4,687 hold buffers
 52912bc    slice    key registered in lane       clock tree      -1.3     -1.6       +9.4                      4,263 hold buffers
 52912bc    slice    key registered in lane       global route    -122.9   -1,613     +10.0   0
@@ -39,6 +43,7 @@ Records
 * Benches and mutants at six slices: ``2026-12-23-benches-six-slices.rst``
 * Top placement: ``2026-12-23-top-placement.rst``
 * Slice scan chains, clock tree and global route: ``2026-12-23-slice-clock-tree.rst``
+* Top scan chains, clock tree and routing: ``2026-12-24-top-route.rst``
 * Coverage of the benches: ``2026-12-24-coverage.rst``
 * Slice clock tree, routing and first sign-off run: ``2026-12-24-slice-route.rst``
 * Flat timing, port slack and utilization, a trial on stand-in inputs: ``2026-12-24-flat-timing.rst``

@@ -106,6 +106,14 @@ slice-scan-shift` shifts random data through every chain in a gate-level simulat
 `make slice-grt` carries the slice through global route. `make slice-route` and
 `make slice-final` go on to detailed routing and GDS, and have not been run yet.
 
+`make top-cts` stitches the top's own chains (`flow/scripts/top_scan_chains.tcl`) and
+builds its clock tree, balanced against the slices' clock latency from their views.
+`make top-grt`, `make top-route` and `make top-final` carry the top to `6_final.odb`,
+and `make top-gds` merges the slice's GDS, which it needs from the routed slice.
+`make top-picture-routed` draws the routed top. The top's tree and global route are in
+the runs record Top scan chains, clock tree and routing: -79.2 ps setup and -6.3 ps hold
+after the tree, and no overflow at -107.3 ps after global route.
+
 `make flat-timing` times the top flat in `sta`, with each of the six slices as the
 slice's own netlist and parasitics, from the layout and parasitics of both levels'
 sign-off runs (`FLAT_TOP_RUN`, `FLAT_SLICE_RUN`). `make port-slack` compares the slack of
