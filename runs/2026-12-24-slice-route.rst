@@ -82,3 +82,36 @@ parasitics, ``repair_design`` and ``repair_timing`` under ``global_route
 -start_incremental``, wires of the 362 changed nets destroyed, then ``detailed_route``.
 The router reported 385,845 violations at 30% of its first iteration and was stopped.
 The script was not kept, and the flow has no ECO stage yet.
+
+Frozen RTL, second pass
+-----------------------
+
+The RTL of commit bd8b673 with the second strap set (32,200 cells after synthesis) was
+taken through the flow again in a checkout of its own, on a build folder of its own.
+
+=============================== ============ ============ ============ ============
+Stage (files of commit)         WNS ps       TNS ps       Hold ps      Overflow
+=============================== ============ ============ ============ ============
+detailed placement (0a0653c)    -0.8         -0.8         -4.8
+clock tree, 12-sink leaves      -10.1        -10.1        +8.6
+global route, 12-sink leaves                                           3 (stopped)
+clock tree (76b38bb)            -8.9         -9.2         +8.0
+global route, resistance aware                                         0 (GRT-0183)
+global route (8c7121c)          -74.6        -1,216       -317 (1)     0
+=============================== ============ ============ ============ ============
+
+(1) At the start of the hold repair after global route, on 1,902 endpoints, worst at the
+write data of output SRAM 0 (``u_output/u_macro/wd_in[123]``). The repair moved 10
+endpoints a round of about 1.5 minutes (-292 ps after 30 rounds) and was stopped.
+
+With resistance weighting and the tree builder's own clusters, ``repair_design`` stopped
+in its incremental reroute::
+
+    [ERROR GRT-0183] Net u_engine/g_buffer\[1\].u_output/net13513: heap underflow during 3D maze routing.
+
+Without it, the output SRAMs' clock pins, which hang on register leaves 35 to 43 um away,
+arrive late enough with global-route wires to miss hold at every write data pin. The
+next step is a clock buffer of their own at each SRAM's clock pin, on the nearest leaf's
+parent net, so that the wire to the pin is short and the arrival can be set. The routed
+slice that the sign-off runs and the top use is therefore still the one of commit
+52912bc, whose drain, SRAM enables and grid predate the freeze.

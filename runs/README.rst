@@ -32,6 +32,9 @@ c92197e+   top      builder's slice latency      clock tree      -1,338         
 52912bc    slice    key registered in lane       global route    -122.9   -1,613     +10.0   0
 52912bc    slice    key registered in lane       detailed route                                       0     245,494 um of wire
 52912bc    slice    key registered in lane       sign-off        -183.3   -2,991     -6.7          0     5,127 um2, 68.7 mW
+0a0653c    slice    frozen RTL, second strap set detailed place  -0.8     -0.8       -4.8                      32,200 cells
+76b38bb    slice    frozen RTL, second strap set clock tree      -8.9     -9.2       +8.0                      3,853 hold buffers
+8c7121c    slice    frozen RTL, second strap set global route    -74.6    -1,216     -317    0                 stopped in hold repair
 8ecd1f6    flat     stand-in, placed levels      flat in sta     -35.5    -345.1     -4.8                      slice 57.5%, top 71.6%
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
