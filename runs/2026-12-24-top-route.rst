@@ -4,13 +4,12 @@ Top scan chains, clock tree and routing
 Runs: ``make top-cts`` five times while its scripts were changed, ``make top-grt`` twice,
 and ``make top-final`` at commit 675e1a7 twice, the second time with the route settings
 of the commit that adds this record. Four threads run up to the clock tree and eight
-from global route on. The
-slices are the abstract of the slice with its clock tree (the slice's ``4_cts.odb`` of
-commit 93afb0f, copied into ``build/shp_top/slice_source``), so the top was synthesized
-and placed again from it. ``make top-gds`` was not run, because the routed slice's GDS
-does not exist yet, and it stops on that as it should::
-
-    top gds: no slice GDS at build/shp_slice/results/asap7/shp_slice/base/6_final.gds, the slice is not routed yet
+from global route on. The slices are the abstract of the slice with its clock tree
+(the slice's ``4_cts.odb`` from the runs of the record Slice scan chains, clock tree and
+global route, copied into ``build/shp_top/slice_source``),
+so the top was synthesized and placed again from it. ``make top-gds`` was not run. It
+merges the routed slice's GDS, which does not exist yet, and checks for it after the
+final stage, stopping with ``top gds: no slice GDS at ...`` while it is missing.
 
 Scan chains
 -----------
@@ -114,7 +113,8 @@ minutes) and went on to pass 1. No figure after detailed routing is in this reco
 since the route and final stages had not finished when it was written; their reports
 are ``reports/.../5_route_drc.rpt`` and ``top_timing_final.rpt``.
 
-Not run or not checked: the merged GDS, any sign-off run on the routed top, a shift
+Not run or not checked: the merged GDS, the picture of the routed top
+(``make top-picture-routed``), any sign-off run on the routed top, a shift
 simulation of the top's chains, the slices' balance on the routed slice's views, and
 the clock skew and port skew limits, which this tree misses (the egress registers reach
 157 ps after the mean at SS).
