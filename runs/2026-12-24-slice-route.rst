@@ -115,3 +115,47 @@ next step is a clock buffer of their own at each SRAM's clock pin, on the neares
 parent net, so that the wire to the pin is short and the arrival can be set. The routed
 slice that the sign-off runs and the top use is therefore still the one of commit
 52912bc, whose drain, SRAM enables and grid predate the freeze.
+
+Sign-off run of record
+----------------------
+
+``signoff run signoff/shp_slice.toml -j 4 --record`` on the routed slice of commit 52912bc, with the
+configuration of commit bd8b673 and later (scan listed under ``[[inserted]]``), wrote
+``runs/signoff.csv``. Equiv now passes, and rtl fails only where the frozen RTL moved past this
+layout. Every failing item stands in ``signoff/pending`` with its figure::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 24 s
+    PASS  size         2 of 2 items passed, 29 s
+    PASS  structure    6 of 6 items passed, 31 s
+    PASS  design       14 of 14 items passed, 41 s
+    PASS  equiv        6 of 6 items passed, 73 s
+    PASS  lvs          7 of 7 items passed, 98 s
+    PASS  crossings    2 of 2 items passed, 100 s
+    PASS  parasitics   3 of 3 items passed, 147 s
+    FAIL  electrical   0 of 13 items passed, 148 s
+    FAIL  slack        29 of 36 items passed, 148 s
+    PASS  corners      11 of 11 items passed, 148 s
+    PASS  macros       11 of 11 items passed, 205 s
+    PASS  bench        11 of 11 items passed, 224 s
+    PASS  exceptions   3 of 3 items passed, 281 s
+    PASS  constrained  19 of 19 items passed, 281 s
+    FAIL  clocks       6 of 10 items passed, 281 s
+    PASS  coverage     3 of 3 items passed, 282 s
+    PASS  sdc          20 of 20 items passed, 282 s
+    FAIL  rtl          4 of 6 items passed, 385 s
+    PASS  routing      6 of 6 items passed, 450 s
+    PASS  power        3 of 3 items passed, 485 s
+    FAIL  gatesim      0 of 16 items passed, 645 s
+    FAIL  ir           0 of 2 items passed, 645 s
+    PASS  drc          3 of 3 items passed, 687 s
+    PASS  mutants      2 of 2 items passed, 750 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL shp_slice (not signed off): 22 passed; failed: gatesim, rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
