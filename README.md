@@ -13,19 +13,25 @@ The design is in ASAP7 at 1.06 GHz, in two levels: the slice `shp_slice`, with f
 The placed top (594.6 x 297.3 um): six slices in two rows facing the spine, the north
 row as placed and the south row mirrored, with the stations in the spine, the dealer and
 ingress at the west end and the egress at the east end (`make top-picture`, commit
-85f977c). The placed slice is in `doc/images/slice_placed.png`.
+85f977c). The placed slice is in `doc/images/slice_placed.png`, and the routed slice of
+commit 52912bc in `doc/images/slice_routed.png` (scripts/layout_png.py on its `6_final.def`,
+the recipe of `make slice-picture-routed`).
 
-The design is not signed off. Both levels have reached detailed placement. The slice
-also has its four scan chains and a clock tree, and has been globally routed without
-overflow, at -210.5 ps setup and -225.9 ps hold (runs record Slice scan chains, clock tree
-and global route). Detailed routing, GDS, the top's chains and clock tree and the sign-off
-runs come next. The SRAM figures are estimates, because the platform's macros have a
-typical view only.
+The design is not signed off. The slice is routed and has a GDS, on the RTL of commit
+52912bc, and its sign-off run passes 22 checks (drc, lvs, routing, equivalence, mutants
+and coverage among them) and fails gatesim, rtl, ir, slack, clocks and electrical, each
+listed in `signoff/pending` (runs record Slice clock tree, routing and first sign-off
+run). The RTL has been frozen since (section RTL freeze), and the frozen RTL's own layout
+stopped in hold repair after global route. The top has its scan chains, a clock tree
+balanced against the slices and a global route without overflow, and is in detailed
+routing (runs record Top scan chains, clock tree and routing). The SRAM figures are
+estimates, because the platform's macros have a typical view only.
 
 ## Targets and results
 
 Timing is setup at SS with scan flops, clock gates, 5% OCV and 28 ps uncertainty, on
-placement parasitics, and the top's slices are their placed slice's abstract.
+placement parasitics unless the row names a sign-off run, and the top's slices are their
+placed slice's abstract.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,6 +49,9 @@ placement parasitics, and the top's slices are their placed slice's abstract.
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
 | Slice scan chains | four, stitched by location | 903, 904, 903 and 904 flops, shift simulation passes | `make slice-scan-shift`, commit 93afb0f |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
+| Slice sign-off setup and hold | not negative | -183.3 ps setup (drain search, removed in the frozen RTL), -6.7 ps output hold at FF | `signoff run signoff/shp_slice.toml`, routed slice of 52912bc |
+| Slice static IR drop | at most 1.0% | 4.31% VDD, 3.09% VSS at 68.7 mW | same run; a second M5 strap set is in the frozen RTL's flow |
+| Slice DRC, LVS, routing | clean | pass (drc on 44 of 216 windows, LVS by tracing, no device extraction on ASAP7) | same run |
 | SLVT share | at most 35% | 20.6% in the slice, 7.7% in the top, of placed cells without taps | `scripts/check_vt_share.tcl` on `make slice-place` (3feddc5) and `make top-place` (85f977c) |
 
 The run table and the records of the runs are in `runs/`.
@@ -103,8 +112,12 @@ they must fail: `make top-check-floorplan-bad`, `make vt-check-bad`, `make reset
 share. `make slice-cts` stitches the slice's four scan chains by location
 (`flow/scripts/slice_scan_chains.tcl`) and builds its clock tree, and `make
 slice-scan-shift` shifts random data through every chain in a gate-level simulation.
-`make slice-grt` carries the slice through global route. `make slice-route` and
-`make slice-final` go on to detailed routing and GDS, and have not been run yet.
+`make slice-grt`, `make slice-route` and `make slice-final` carry the slice through
+global route, detailed routing and GDS, and `make slice-views` writes its LEF and its
+Liberty for each corner, in a session a corner, for the top's sign-off. `make
+ir-sources` writes the IR feed points of both levels into `signoff/`. `make signoff`
+builds both levels to GDS from a clean checkout and runs both sign-off runs and the
+project's own checks.
 
 `make top-cts` stitches the top's own chains (`flow/scripts/top_scan_chains.tcl`) and
 builds its clock tree, balanced against the slices' clock latency from their views.
