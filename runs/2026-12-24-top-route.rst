@@ -109,11 +109,18 @@ passes took 33 minutes and reported 20,837 violations at 90%, and that run was s
 The route stage is now limited by ``DETAILED_ROUTE_END_ITERATION = 1``, with no antenna
 repair after it, so that the top reaches ``6_final.odb`` with its violations recorded.
 The router takes that as its last pass index, so it ran pass 0 (26,923 violations, 28
-minutes) and went on to pass 1. No figure after detailed routing is in this record,
-since the route and final stages had not finished when it was written; their reports
-are ``reports/.../5_route_drc.rpt`` and ``top_timing_final.rpt``.
+minutes) and went on to pass 1. That run stopped with the session that ran it. It was
+run again from the same global route at 14 threads (``TOP_DRT_THREADS``), and passes 0
+and 1 took 2,624 s::
 
-Not run or not checked: the merged GDS, the picture of the routed top
+    Completing 100% with 5285 violations.
+    [INFO DRT-0198] Complete detail routing.
+
+The route stage then spent over 15 minutes in ``check_antennas`` (the kit has no antenna
+rules), and the route, final and GDS stages had not finished when this record was
+written, so no timing, DRC or sign-off figure of the routed top is in it.
+
+Not run or not checked: the final stage, the merged GDS, the picture of the routed top
 (``make top-picture-routed``), any sign-off run on the routed top, a shift
 simulation of the top's chains, the slices' balance on the routed slice's views, and
 the clock skew and port skew limits, which this tree misses (the egress registers reach
