@@ -23,8 +23,10 @@ and coverage among them) and fails gatesim, rtl, ir, slack, clocks and electrica
 listed in `signoff/pending` (runs record Slice clock tree, routing and first sign-off
 run). The RTL has been frozen since (section RTL freeze), and the frozen RTL's own layout
 stopped in hold repair after global route. The top has its scan chains, a clock tree
-balanced against the slices and a global route without overflow, and is in detailed
-routing (runs record Top scan chains, clock tree and routing). The SRAM figures are
+balanced against the slices and a global route without overflow, and two passes of
+detailed routing leave 5,285 violations. Its final stage, merged GDS and sign-off run,
+and the flat timing of both levels on sign-off parasitics, have not been run yet (runs
+record Top scan chains, clock tree and routing). The SRAM figures are
 estimates, because the platform's macros have a typical view only.
 
 ## Targets and results
