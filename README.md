@@ -119,7 +119,7 @@ global route, detailed routing and GDS, and `make slice-views` writes its LEF an
 Liberty for each corner, in a session a corner, for the top's sign-off. `make
 ir-sources` writes the IR feed points of both levels into `signoff/`. `make signoff`
 builds both levels to GDS from a clean checkout and runs both sign-off runs and the
-project's own checks.
+project's own checks. It has not been run end to end yet.
 
 `make top-cts` stitches the top's own chains (`flow/scripts/top_scan_chains.tcl`) and
 builds its clock tree, balanced against the slices' clock latency from their views.
