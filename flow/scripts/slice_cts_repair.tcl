@@ -5,11 +5,18 @@
 # takes its register nearest the mean arrival as reference.
 set ::clock_tree_built 1
 
-# SRAM clock pins onto the nearest leaf of the register tree below their own net
+# SRAM clock pins on buffers of their own
+# Each pin gets a buffer next to it, fed from the net that feeds the nearest register
+# leaf below the pin's own root. Hung on that leaf directly, the output SRAMs' pins were
+# 35 to 43 um from its driver and arrived late enough with global-route wires to miss
+# hold by 317 ps at their write data.
 set block [ord::get_db_block]
+set halo [ord::microns_to_dbu $::env(SLICE_MACRO_HALO)]
+set index 0
 foreach entry $::slice_sram_clock_pins {
   lassign $entry inst_name pin_name root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set nets [list [$block findNet $root_name]]
   set best ""
@@ -42,6 +49,7 @@ foreach entry $::slice_sram_clock_pins {
         if { $best eq "" || $distance < $best_distance } {
           set best $net
           set best_distance $distance
+          set leaf_driver [$driver getInst]
         }
       }
     }
@@ -49,9 +57,31 @@ foreach entry $::slice_sram_clock_pins {
   if { $best eq "" } {
     error "slice_cts_repair: no register leaf below $root_name for $inst_name/$pin_name"
   }
-  $iterm connect $best
-  puts [format "slice_cts_repair: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
+  set feed [[$leaf_driver findITerm A] getNet]
+  if { $feed eq "NULL" } {
+    error "slice_cts_repair: leaf driver [$leaf_driver getName] has no input net"
+  }
+
+  # buffer just outside the macro's halo, on the pin's side
+  set master [$leaf_driver getMaster]
+  set bbox [$macro getBBox]
+  if { $pin_x - [$bbox xMin] < [$bbox xMax] - $pin_x } {
+    set x [expr { [$bbox xMin] - $halo - [$master getWidth] }]
+  } else {
+    set x [expr { [$bbox xMax] + $halo }]
+  }
+  set y [expr { min($pin_y, [$bbox yMax] - [$master getHeight]) }]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "slice_cts_repair: %s/%s on %s (%s) from %s, beside the leaf %s %.1f um away" $inst_name $pin_name \
+    [$buffer getName] [$master getName] [$feed getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr index
 }
 
 read_sdc $::env(SLICE_SDC)

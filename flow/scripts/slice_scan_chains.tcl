@@ -65,7 +65,17 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $in_term connect $in_net
   }
-  connect_si [lindex $flops $first] $in_net
+
+  # scan_in reaches the chain's first flop through a buffer at the pin
+  set in_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+  set in_buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  lassign [$in_term getFirstPinLocation] found pin_x pin_y
+  set core [$block getCoreArea]
+  $in_buffer setLocation $pin_x [expr { max($pin_y, [$core yMin]) }]
+  $in_buffer setPlacementStatus PLACED
+  [$in_buffer findITerm A] connect $in_net
+  [$in_buffer findITerm Y] connect $in_buffered
+  connect_si [lindex $flops $first] $in_buffered
 
   for { set i [expr { $first + 1 }] } { $i <= $last } { incr i } {
     set previous [lindex $flops [expr { $i - 1 }]]
