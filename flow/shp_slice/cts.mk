@@ -11,3 +11,7 @@ export HOLD_SLACK_MARGIN = 10
 # most 12 sinks within 25 um, tried against 104 clock pins over 60 ps of slew at TT, and
 # 20% slew and capacitance margins left global route with 3 overflows and took over 40
 # minutes in repair without ending, so both were taken out again.
+
+# the repair after the tree routes globally with the settings of the global route stage,
+# under a name of the project's own, since the flow clears PRE_GLOBAL_ROUTE_TCL here
+export SLICE_GRT_SETUP = $(SLICE_ROOT)/flow/scripts/slice_grt_setup.tcl

@@ -1,6 +1,9 @@
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/scripts/slice_grt_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The repair after the clock tree already works on global-route parasitics
+# (slice_cts_repair.tcl), so this stage routes without a repair of its own.
+export SKIP_INCREMENTAL_REPAIR = 1
 # Weighing resistance in global route took the first routed slice's worst path from
 # -0.7 to -0.33 ns before repair, but on the slice of commit 76b38bb the repair's
 # incremental reroute stopped with GRT-0183 (heap underflow in 3D maze routing), so the

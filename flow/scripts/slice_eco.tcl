@@ -1,0 +1,115 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# parasitics of the routed wires, one SPEF read for each corner
+proc eco_extract { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report { label } {
+  puts "slice_eco: $label"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+eco_extract 5_eco_before
+set_case_analysis 0 [get_ports scan_en]
+eco_report "before, extracted parasitics, functional mode"
+
+# cells as routed
+array set routed_master {}
+array set routed_location {}
+foreach inst [$block getInsts] {
+  set routed_master([$inst getName]) [[$inst getMaster] getName]
+  set routed_location([$inst getName]) [$inst getLocation]
+}
+array set routed_loads {}
+foreach net [$block getNets] {
+  set routed_loads([$net getName]) [llength [$net getITerms]]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Slew and capacitance are repaired on the extracted wires with the margins that the
+# global route repair could not carry. Setup is repaired with scan_en low, hold with it
+# free so that the shift paths into SI are covered.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+
+# Only new and resized cells move in legalization.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![info exists routed_master($name)] || $routed_master($name) ne [[$inst getMaster] getName] } {
+    lappend moved $inst
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "slice_eco: [llength $moved] cells new or resized"
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# wires of every net whose pins changed, moved or grew in number
+set touched {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { ![info exists routed_loads($name)] || $routed_loads($name) != [llength [$net getITerms]] } {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "slice_eco: wires of [dict size $touched] nets taken out"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 0
+
+# fill and supplies of the new cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_extract 5_eco_after
+eco_report "after, extracted parasitics, functional mode"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
