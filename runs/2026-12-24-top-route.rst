@@ -79,7 +79,7 @@ placement               -32.8    -68.0      -22.2
 clock tree, unrepaired  -336.2   -20,039.7  -144.3              886 to 1,070   -58 to -50     +20 to +74
 clock tree, repaired    -79.2    -747.7     -6.3                891 to 1,075   -64 to -56     +20 to +74
 global route, repaired  -107.3   -1,140.2   -42.6    0          833 to 1,029   -81 to +23     +3 to +49
-detailed route, pass 0                                26,923 DRC
+detailed route, pass 0                               26,923 DRC
 ======================= ======== ========== ======== ========== ============== ============== ==============
 
 Setup is at SS and hold at FF, with the project's SDC read after the tree, on placement
@@ -125,3 +125,38 @@ Not run or not checked: the final stage, the merged GDS, the picture of the rout
 simulation of the top's chains, the slices' balance on the routed slice's views, and
 the clock skew and port skew limits, which this tree misses (the egress registers reach
 157 ps after the mean at SS).
+
+Second run, to the final stage
+------------------------------
+
+The top was built again from an empty build folder, with the abstract of the slice's
+clock tree stage of commit 37dead0 (latency 397.2 ps at SS, 306.8 ps at FF), the same
+scripts up to global route, and the route stage of commit eabce67: passes 0 to 3 of the
+detailed router at 10 threads, and the stage written before ``check_antennas``. The
+final stage reads the SPEF once for each corner::
+
+    Completing 100% with 22205 violations.   (pass 0)
+    Completing 100% with 6285 violations.    (pass 1)
+    Completing 100% with 5164 violations.    (pass 2)
+    Completing 100% with 351 violations.     (pass 3)
+    Elapsed time: 1:25:34[h:]min:sec. ... Peak memory: 24343768KB.
+
+======================= ======== ========== ======== ========== ============== ==============
+Stage                   WNS ps   TNS ps     Hold ps  Overflow   Slices at SS   Slices at FF
+                                                                ps from mean   ps from mean
+======================= ======== ========== ======== ========== ============== ==============
+clock tree, repaired    -97.6    -919.1     -9.2                -7.3 to -2.0   +47.7 to +94.7
+global route            -97.6    -1,224.4   -61.5    0          -48.8 to +28.8 +50.7 to +132.1
+final, extracted        -75.4    -4,498.3   -68.7               -63.3 to -24.0 +31.8 to +76.4
+======================= ======== ========== ======== ========== ============== ==============
+
+The hold repair after the tree inserted 10,666 buffers. Global route had 1.14 m of wire
+and no overflow, and detailed routing 1.05 m and 621,509 vias. The slices in the east
+column (2 and 5) reach their clock 40 ps after the others at FF, at the far end of the
+slices' own clock net. ``doc/images/top_routed.png`` is the routed top from
+``make top-picture-routed``, with the slices drawn from their abstract.
+
+Not run or not checked after the second run: the merged GDS (``make top-gds``), which
+needs the routed slice's GDS, any sign-off run on the routed top, a shift simulation
+of the top's chains, the slices' balance on the routed slice's views, and the clock skew
+and port skew limits, which this tree misses.

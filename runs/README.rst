@@ -10,7 +10,7 @@ figures with extracted parasitics. Overflow and DRC are empty until a run reache
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 Commit     Level    Run                          Stage           WNS ps   TNS ps     Hold ps Overflow DRC   Area
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
-8d71214    slice    first synthesis              synthesis                                                 31,712 cells, 4,098 um2 + macros
+8d71214    slice    first synthesis              synthesis                                                  31,712 cells, 4,098 um2 + macros
 8d71214    slice    first placement, 156.8x127.4 global place    -70.2    -783       -4.8                      
 8d71214    slice    first placement, 156.8x127.4 detailed place  -2.1     -2.1       -4.7                      58% placed
 2df516f    slice    outline for six slices       global place    -137.6   -2,162     -4.7                      
@@ -20,21 +20,28 @@ Commit     Level    Run                          Stage           WNS ps   TNS ps
 85f977c    top      scan_en held, egress gate    global place    -208.9   -14,791                              
 85f977c    top      scan_en held, egress gate    detailed place  -34.1    -66.8      -0.1                      32,619 cells, 72% with slices
 85f977c    top      placed again, same inputs    detailed place  -35.5    -70.4      -0.1                      does not repeat exactly
-85f977c+   top      egress registers fenced      repair, place   -4.1     -10.8                     legalization failed
+85f977c+   top      egress registers fenced      repair, place   -4.1     -10.8                             legalization failed
 93afb0f    slice    chains, repair after tree    clock tree      -91.8    -691.4     -6.3                      3,614 flops in 4 chains
 93afb0f    slice    chains, repair after tree    global route    -210.5   -2,288     -225.9  0                 stopped in hold repair
-c92197e+   top      tree on placed slice view    clock tree                                                stopped, RSZ-0060 at 10,323 hold buffers
-c92197e+   top      builder's slice latency      clock tree      -1,338                                    before repair, gate enables -330.6, stopped
+c92197e+   top      tree on placed slice view    clock tree                                                 stopped, RSZ-0060 at 10,323 hold buffers
+c92197e+   top      builder's slice latency      clock tree      -1,338                                     before repair, gate enables -330.6, stopped
 89f5ad3    top      own slice tree, root delay   clock tree      -79.2    -747.7     -6.3                      11,100 hold buffers
 675e1a7    top      repair held to setup         global route    -107.3   -1,140     -42.6   0                 1.15 m of wire
 142b35d    slice    SRAM clocks on leaves        clock tree      -46.3    -141.2     +4.6                      4,687 hold buffers
 52912bc    slice    key registered in lane       clock tree      -1.3     -1.6       +9.4                      4,263 hold buffers
 52912bc    slice    key registered in lane       global route    -122.9   -1,613     +10.0   0
 52912bc    slice    key registered in lane       detailed route                                       0     245,494 um of wire
-52912bc    slice    key registered in lane       sign-off        -183.3   -2,991     -6.7          0     5,127 um2, 68.7 mW
+52912bc    slice    key registered in lane       sign-off        -183.3   -2,991     -6.7             0     5,127 um2, 68.7 mW
 0a0653c    slice    frozen RTL, second strap set detailed place  -0.8     -0.8       -4.8                      32,200 cells
 76b38bb    slice    frozen RTL, second strap set clock tree      -8.9     -9.2       +8.0                      3,853 hold buffers
 8c7121c    slice    frozen RTL, second strap set global route    -74.6    -1,216     -317    0                 stopped in hold repair
+37dead0    slice    SRAM clocks on own buffers   clock tree      -7.4     -9.3       +7.8                      4 chains of 984 flops
+37dead0    slice    SRAM clocks on own buffers   global route    -107.4   -7,548     -140.5  0                 stopped in hold repair
+721021e    slice    channel mouth buffers        clock tree      -157.6   -6,477     -65.2                     global-route parasitics, in hold repair
+eabce67    top      second run, 37dead0 abstract clock tree      -97.6    -919.1     -9.2                      10,666 hold buffers
+eabce67    top      second run, 37dead0 abstract global route    -97.6    -1,224     -61.5   0                 1.14 m of wire
+eabce67    top      second run, 37dead0 abstract detailed route                                       351   passes 0 to 3
+eabce67    top      second run, 37dead0 abstract final           -75.4    -4,498     -68.7                     extracted, SPEF a corner
 8ecd1f6    flat     stand-in, placed levels      flat in sta     -35.5    -345.1     -4.8                      slice 57.5%, top 71.6%
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
@@ -50,3 +57,4 @@ Records
 * Coverage of the benches: ``2026-12-24-coverage.rst``
 * Slice clock tree, routing and first sign-off run: ``2026-12-24-slice-route.rst``
 * Flat timing, port slack and utilization, a trial on stand-in inputs: ``2026-12-24-flat-timing.rst``
+* Slice clock tree in the SRAM channels: ``2026-12-24-slice-channels.rst``

@@ -17,17 +17,19 @@ ingress at the west end and the egress at the east end (`make top-picture`, comm
 commit 52912bc in `doc/images/slice_routed.png` (scripts/layout_png.py on its `6_final.def`,
 the recipe of `make slice-picture-routed`).
 
-The design is not signed off. The slice is routed and has a GDS, on the RTL of commit
-52912bc, and its sign-off run passes 22 checks (drc, lvs, routing, equivalence, mutants
-and coverage among them) and fails gatesim, rtl, ir, slack, clocks and electrical, each
-listed in `signoff/pending` (runs record Slice clock tree, routing and first sign-off
-run). The RTL has been frozen since (section RTL freeze), and the frozen RTL's own layout
-stopped in hold repair after global route. The top has its scan chains, a clock tree
-balanced against the slices and a global route without overflow, and two passes of
-detailed routing leave 5,285 violations. Its final stage, merged GDS and sign-off run,
-and the flat timing of both levels on sign-off parasitics, have not been run yet (runs
-record Top scan chains, clock tree and routing). The SRAM figures are
-estimates, because the platform's macros have a typical view only.
+The design is not signed off. The slice is routed and has a GDS on the RTL of commit
+52912bc, whose sign-off run passes 22 checks (drc, lvs, routing, equivalence, mutants and
+coverage among them) and fails gatesim, rtl, ir, slack, clocks and electrical, each listed
+in `signoff/pending` (runs record Slice clock tree, routing and first sign-off run). The
+RTL has been frozen since (section RTL freeze). The frozen RTL's slice is placed and has
+a clock tree with its scan chains, and its repair after the tree, on global-route
+parasitics, had not ended when the last runs were recorded (runs record Slice clock tree
+in the SRAM channels). The top is routed to its final stage on the abstract of the
+slice's clock tree, at -75.4 ps setup and -68.7 ps hold with extracted parasitics and
+351 routing violations (runs record Top scan chains, clock tree and routing). Its merged
+GDS and sign-off run, and the flat timing of both levels on sign-off parasitics, wait for
+the routed slice of the frozen RTL. The SRAM figures are estimates, because the
+platform's macros have a typical view only.
 
 ## Targets and results
 
@@ -49,9 +51,11 @@ placed slice's abstract.
 | Top outline | 2:1 | 594.56 x 297.28 um, 2.000:1 | `make top-floorplan`, commit 85f977c |
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
-| Slice scan chains | four, stitched by location | 903, 904, 903 and 904 flops, shift simulation passes | `make slice-scan-shift`, commit 93afb0f |
+| Slice scan chains | four, stitched by location | 984 flops each, shift simulation passes | `make slice-scan-shift`, commit 37dead0 |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
 | Slice sign-off setup and hold | not negative | -183.3 ps setup (drain search, removed in the frozen RTL), -6.7 ps output hold at FF | `signoff run signoff/shp_slice.toml`, routed slice of 52912bc |
+| Top setup and hold, extracted | not negative | -75.4 ps setup at SS, -68.7 ps hold at FF, on the slice's clock tree abstract | `make top-final`, commit eabce67 |
+| Top routing | clean | 351 violations after four passes of the detailed router | `make top-route`, commit eabce67 |
 | Slice static IR drop | at most 1.0% | 4.31% VDD, 3.09% VSS at 68.7 mW | same run; a second M5 strap set is in the frozen RTL's flow |
 | Slice DRC, LVS, routing | clean | pass (drc on 44 of 216 windows, LVS by tracing, no device extraction on ASAP7) | same run |
 | SLVT share | at most 35% | 20.6% in the slice, 7.7% in the top, of placed cells without taps | `scripts/check_vt_share.tcl` on `make slice-place` (3feddc5) and `make top-place` (85f977c) |
@@ -115,7 +119,9 @@ share. `make slice-cts` stitches the slice's four scan chains by location
 (`flow/scripts/slice_scan_chains.tcl`) and builds its clock tree, and `make
 slice-scan-shift` shifts random data through every chain in a gate-level simulation.
 `make slice-grt`, `make slice-route` and `make slice-final` carry the slice through
-global route, detailed routing and GDS, and `make slice-views` writes its LEF and its
+global route, detailed routing and GDS, with `make slice-eco` between the last two
+(`flow/scripts/slice_eco.tcl`, a repair on extracted parasitics that has not been run
+yet), and `make slice-views` writes its LEF and its
 Liberty for each corner, in a session a corner, for the top's sign-off. `make
 ir-sources` writes the IR feed points of both levels into `signoff/`. `make signoff`
 builds both levels to GDS from a clean checkout and runs both sign-off runs and the
@@ -125,9 +131,9 @@ project's own checks. It has not been run end to end yet.
 builds its clock tree, balanced against the slices' clock latency from their views.
 `make top-grt`, `make top-route` and `make top-final` carry the top to `6_final.odb`,
 and `make top-gds` merges the slice's GDS, which it needs from the routed slice.
-`make top-picture-routed` draws the routed top. The top's tree and global route are in
-the runs record Top scan chains, clock tree and routing: -79.2 ps setup and -6.3 ps hold
-after the tree, and no overflow at -107.3 ps after global route.
+`make top-picture-routed` draws the routed top (`doc/images/top_routed.png`). The top's
+tree, routing and final stage are in the runs record Top scan chains, clock tree and
+routing.
 
 `make flat-timing` times the top flat in `sta`, with each of the six slices as the
 slice's own netlist and parasitics, from the layout and parasitics of both levels'
