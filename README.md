@@ -108,7 +108,9 @@ slices, the mutants of both levels, and the four-state reset simulation of the t
 Icarus (`scripts/reset_x.sh`). `make ci` adds the slice flow through placement with
 its floorplan check, the top through its floorplan with its own check, and
 `signoff run --early` on the placed slice and the top's floorplan. `.ci/run` runs
-`make test` beside the flow targets of `make ci`. `make top-place` places the top, and
+`make test` beside the flow targets of `make ci`, with the top's slice abstract taken
+from the placed slice (`TOP_SLICE_STAGE=place`), since the slice's clock tree stage takes
+hours. Other runs take it from the slice's clock tree. `make top-place` places the top, and
 `make slice-picture` and `make top-picture` draw the pictures under `doc/images`.
 
 The project's own checks each have a target that runs them on a spoiled input, on which
