@@ -57,9 +57,9 @@ Run (global-route parasitics)                Setup WNS ps Setup TNS ps Hold WNS 
 ============================================ ============ ============ ============ =============
 SRAM buffers at the pins, before repair      -276.5       -29,441      -237.7
 SRAM buffers at the leaves, before repair                              -239.7
-channel mouths, after repair_design          -669.7 (1)   -34,013      -109.0       -39,131
+channel mouths, at the start of setup repair -669.7 (1)   -34,013      -109.0       -39,131
 channel mouths, after setup repair           -157.6       -6,477       -109.0       -39,131
-channel mouths, hold repair at 2,140 passes                            -65.2        -5,746
+channel mouths, after hold repair                                      -65.2        -3,165
 ============================================ ============ ============ ============ =============
 
 (1) ``u_engine/batch_rows[1][0]`` at the start of the setup repair, repaired in its
@@ -68,9 +68,19 @@ first iterations.
 The setup repair ends at -157.6 ps on the counting lane's multiply
 (``u_engine/u_count/u_lane/high_scaled[31]``), which had -7.4 ps on placement parasitics.
 The hold repair with incremental global route took about a minute for each 16 endpoints
-with one repair a pass, and with 50 a pass it still ran for over two hours on 2,017
-endpoints. A copy of the run that repaired hold on placement parasitics was started in a
-build folder of its own and stopped unfinished to give the machine back.
+with one repair a pass. With 50 a pass it inserted 549 hold buffers on 2,017 endpoints and
+left -65.2 ps (TNS -3,165 ps), after 2 hours and 10 minutes. The incremental route
+after the legalization that followed then ended congested, and the stage stopped
+without writing its database::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Elapsed time: 2:31:46[h:]min:sec. CPU time: user 9863.53 sys 336.98 (112%).
+
+The hook now reports that error and goes on, so that the stage writes its database and
+global route judges the congestion from the start. The repair's length on global-route
+parasitics remains: hold repaired on placement parasitics after the setup repair is the
+next trial. A copy of that trial was started in a build folder of its own and stopped
+unfinished to give the machine back.
 
 Resistance-aware global route
 -----------------------------
@@ -85,8 +95,7 @@ It stays off.
 Not run
 -------
 
-The clock tree stage of commit 721021e was still in hold repair when this record was
-written, and the slice of the frozen RTL has no detailed route, ECO, GDS, views or
-sign-off run yet. The ECO stage (``make slice-eco``, ``flow/scripts/slice_eco.tcl``)
-has not been run. The routed slice of record remains that of commit 52912bc, and its
-layout and views are not on the machine that ran these stages.
+The slice of the frozen RTL has no clock tree database from these stages, and no global
+or detailed route, ECO, GDS, views or sign-off run. The ECO stage (``make slice-eco``,
+``flow/scripts/slice_eco.tcl``) has not been run. The routed slice of record remains that
+of commit 52912bc, and its layout and views are not on the machine that ran these stages.

@@ -37,7 +37,7 @@ c92197e+   top      builder's slice latency      clock tree      -1,338         
 8c7121c    slice    frozen RTL, second strap set global route    -74.6    -1,216     -317    0                 stopped in hold repair
 37dead0    slice    SRAM clocks on own buffers   clock tree      -7.4     -9.3       +7.8                      4 chains of 984 flops
 37dead0    slice    SRAM clocks on own buffers   global route    -107.4   -7,548     -140.5  0                 stopped in hold repair
-721021e    slice    channel mouth buffers        clock tree      -157.6   -6,477     -65.2                     global-route parasitics, in hold repair
+721021e    slice    channel mouth buffers        clock tree      -157.6   -6,477     -65.2                     stopped, GRT-0116 after repair
 eabce67    top      second run, 37dead0 abstract clock tree      -97.6    -919.1     -9.2                      10,666 hold buffers
 eabce67    top      second run, 37dead0 abstract global route    -97.6    -1,224     -61.5   0                 1.14 m of wire
 eabce67    top      second run, 37dead0 abstract detailed route                                       351   passes 0 to 3

@@ -233,9 +233,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# The stage's database is written even where the incremental route ends congested
+# (GRT-0116 after two and a half hours of repair), since global route routes the slice
+# again from the start and judges its congestion there.
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+if { [catch { global_route -end_incremental } message] } {
+  puts "slice_cts_repair: incremental global route after the repair: $message"
+}
 check_placement -verbose
 
 # supplies of the cells that repair added

@@ -22,9 +22,10 @@ The design is not signed off. The slice is routed and has a GDS on the RTL of co
 coverage among them) and fails gatesim, rtl, ir, slack, clocks and electrical, each listed
 in `signoff/pending` (runs record Slice clock tree, routing and first sign-off run). The
 RTL has been frozen since (section RTL freeze). The frozen RTL's slice is placed and has
-a clock tree with its scan chains, and its repair after the tree, on global-route
-parasitics, had not ended when the last runs were recorded (runs record Slice clock tree
-in the SRAM channels). The top is routed to its final stage on the abstract of the
+a clock tree with its scan chains. Its repair after the tree, on global-route
+parasitics, left -157.6 ps setup and -65.2 ps hold, and the stage then stopped when the
+incremental route after it ended congested (runs record Slice clock tree in the SRAM
+channels). The top is routed to its final stage on the abstract of the
 slice's clock tree, at -75.4 ps setup and -68.7 ps hold with extracted parasitics and
 351 routing violations (runs record Top scan chains, clock tree and routing). Its merged
 GDS and sign-off run, and the flat timing of both levels on sign-off parasitics, wait for
