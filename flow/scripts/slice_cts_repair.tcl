@@ -222,10 +222,23 @@ repair_design_helper
 # repaired with scan_en free, so that the shift paths into SI are repaired too.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
-# One hold repair a pass took a minute for each 16 of 1,950 endpoints with the
-# incremental global route, so each pass here repairs up to 50.
+# Hold repair on global-route parasitics with the incremental route took 2 h 20 min for
+# 549 buffers (about 15 s a buffer, RSZ on 2,017 endpoints), and its stage then ended
+# congested. So hold is repaired on the global-route parasitics of the nets as they stand
+# after the setup repair, written to SPEF and read over placement estimates: unchanged
+# nets keep their routed detours, and nets that the repair changes get placement
+# estimates. On the placed slice this overlay gave -386.8 ps setup where the global-route
+# estimate gave -399.1 ps, against -0.8 ps on placement estimates (a scratch session).
+set grt_spef [file join $::env(RESULTS_DIR) 4_cts_grt.spef]
+estimate_parasitics -global_routing -spef_file $grt_spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $grt_spef]_$corner.spef
+}
 unset_case_analysis [get_ports scan_en]
-repair_timing_helper -hold -max_repairs_per_pass 50
+puts "slice_cts_repair: hold before its repair, global-route parasitics read from SPEF"
+report_worst_slack -min -digits 1
+repair_timing_helper -hold
 
 # the stages after this one time the functional mode
 set_case_analysis 0 [get_ports scan_en]
@@ -233,21 +246,23 @@ set_case_analysis 0 [get_ports scan_en]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-# The stage's database is written even where the incremental route ends congested
-# (GRT-0116 after two and a half hours of repair), since global route routes the slice
-# again from the start and judges its congestion there.
-global_route -start_incremental
 detailed_placement
-if { [catch { global_route -end_incremental } message] } {
-  puts "slice_cts_repair: incremental global route after the repair: $message"
-}
 check_placement -verbose
 
 # supplies of the cells that repair added
 global_connect
 
-estimate_parasitics -global_routing
-puts "slice timing after the clock tree, project SDC, global-route parasitics"
+# The report routes the slice globally again. Its database is written even where that
+# route ends congested (GRT-0116), since the global route stage routes the slice again
+# from the start and judges its congestion there.
+if { [catch { global_route -congestion_iterations 30 } message] } {
+  puts "slice_cts_repair: global route after the repair: $message"
+  puts "slice timing after the clock tree, project SDC, placement parasitics"
+  estimate_parasitics -placement
+} else {
+  puts "slice timing after the clock tree, project SDC, global-route parasitics"
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
