@@ -9,6 +9,10 @@ proc eco_extract { name } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) $name.spef]
   write_spef $spef
+
+  # Placement estimates first, so that the repair estimates the nets it changes, and the
+  # extracted wires over them for every other net.
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -101,7 +105,7 @@ foreach net [dict values $touched] {
 puts "slice_eco: wires of [dict size $touched] nets taken out"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 0
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # fill and supplies of the new cells
 filler_placement $::env(FILL_CELLS)

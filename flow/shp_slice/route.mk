@@ -1,5 +1,5 @@
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/scripts/slice_grt_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_ROOT)/flow/scripts/slice_route_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # The repair after the clock tree already works on global-route parasitics
 # (slice_cts_repair.tcl), so this stage routes without a repair of its own.
