@@ -108,6 +108,21 @@ slice-scan-shift-bad: slice-cts
 	  echo "scan_shift.sh passed a broken chain"; exit 1; \
 	fi
 
+# scan shift through the top's chains and its slices, and two broken chains that must fail
+TOP_SCAN_INPUTS = $(TOP_RESULTS)/scan_chains.txt $(TOP_SLICE_ODB) $(TOP_SLICE_CHAINS)
+
+.PHONY: top-scan-shift top-scan-shift-bad
+top-scan-shift: top-final
+	scripts/top_scan_shift.sh $(TOP_RESULTS)/6_final.odb $(TOP_SCAN_INPUTS) build/top_scan_shift
+
+top-scan-shift-bad: top-final
+	mkdir -p build/top_scan_shift_bad
+	SCAN_LAYOUT=$(TOP_RESULTS)/6_final.odb SCAN_BAD_LAYOUT=build/top_scan_shift_bad/scan_bad.odb \
+	  openroad -no_init -exit tests/cases/top_scan_shift_bad.tcl
+	@if scripts/top_scan_shift.sh build/top_scan_shift_bad/scan_bad.odb $(TOP_SCAN_INPUTS) build/top_scan_shift_bad; then \
+	  echo "top_scan_shift.sh passed two broken chains"; exit 1; \
+	fi
+
 # flat timing of the top with its six slices, one sta session a mode and corner, from the
 # netlists and parasitics of both levels' sign-off runs
 FLAT_SLICE_RUN ?= build/signoff/shp_slice
@@ -231,7 +246,7 @@ signoff:
 	step $(MAKE) --no-print-directory top-abstract TOP_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb; \
 	step $(MAKE) --no-print-directory top-gds; \
 	step $(SIGNOFF) run signoff/shp_top.toml -j $(SIGNOFF_JOBS); \
-	for check in slice-scan-shift vt-check flat-timing port-slack utilization; do \
+	for check in slice-scan-shift top-scan-shift vt-check flat-timing port-slack utilization; do \
 	  step $(MAKE) --no-print-directory $$check; \
 	done; \
 	exit $$status

@@ -53,6 +53,7 @@ placed slice's abstract.
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
 | Slice scan chains | four, stitched by location | 984 flops each, shift simulation passes | `make slice-scan-shift`, commit 37dead0 |
+| Top scan chains | 16, chains 0 to 7 through the rows of slices | eight of 2,952 flops through three slices each, and 1,274, six of 1,273 and 84 flops of the top, so all 32,612 scan flops are on a chain, and the shift simulation passes | `scripts/top_scan_shift.sh` on the top of commit eabce67 with the slice clock-tree database of commit 37dead0 |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
 | Slice sign-off setup and hold | not negative | -183.3 ps setup (drain search, removed in the frozen RTL), -6.7 ps output hold at FF | `signoff run signoff/shp_slice.toml`, routed slice of 52912bc |
 | Top setup and hold, extracted | not negative | -75.4 ps setup at SS, -68.7 ps hold at FF, on the slice's clock tree abstract | `make top-final`, commit eabce67 |
@@ -116,9 +117,9 @@ hours. Other runs take it from the slice's clock tree. `make top-place` places t
 
 The project's own checks each have a target that runs them on a spoiled input, on which
 they must fail: `make top-check-floorplan-bad`, `make vt-check-bad`, `make reset-x-bad`,
-`make slice-scan-shift-bad`, `make flat-timing-bad`, `make port-slack-bad` and
-`make utilization-bad`. `make vt-check` holds both placed levels to the SLVT
-share. `make slice-cts` stitches the slice's four scan chains by location
+`make slice-scan-shift-bad`, `make top-scan-shift-bad`, `make flat-timing-bad`,
+`make port-slack-bad` and `make utilization-bad`. `make vt-check` holds both placed
+levels to the SLVT share. `make slice-cts` stitches the slice's four scan chains by location
 (`flow/scripts/slice_scan_chains.tcl`) and builds its clock tree, and `make
 slice-scan-shift` shifts random data through every chain in a gate-level simulation.
 `make slice-grt`, `make slice-route` and `make slice-final` carry the slice through
@@ -134,6 +135,8 @@ project's own checks. It has not been run end to end yet.
 builds its clock tree, balanced against the slices' clock latency from their views.
 `make top-grt`, `make top-route` and `make top-final` carry the top to `6_final.odb`,
 and `make top-gds` merges the slice's GDS, which it needs from the routed slice.
+`make top-scan-shift` shifts random data through all 16 chains of `6_final.odb` and its
+slices in a gate-level simulation in Verilator (`scripts/top_scan_shift.sh`).
 `make top-picture-routed` draws the routed top (`doc/images/top_routed.png`). The top's
 tree, routing and final stage are in the runs record Top scan chains, clock tree and
 routing.
