@@ -32,18 +32,11 @@ eco_report "before, extracted parasitics, functional mode"
 
 # cells as routed
 array set routed_master {}
-array set routed_location {}
 foreach inst [$block getInsts] {
   set routed_master([$inst getName]) [[$inst getMaster] getName]
-  set routed_location([$inst getName]) [$inst getLocation]
-}
-array set routed_loads {}
-foreach net [$block getNets] {
-  set routed_loads([$net getName]) [llength [$net getITerms]]
 }
 
 remove_fillers
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Slew and capacitance are repaired on the extracted wires with the margins that the
@@ -77,34 +70,25 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# wires of every net whose pins changed, moved or grew in number
-set touched {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+# The incremental route of the changed nets alone, in a session of its own, gave the
+# detailed router guides that missed pins of 72 nets, and it stopped with a segmentation
+# fault. So every signal wire is taken out, and the slice is routed again from the start
+# with the route stage's settings (about 25 minutes).
 foreach net [$block getNets] {
-  set name [$net getName]
   if { [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  if { ![info exists routed_loads($name)] || $routed_loads($name) != [llength [$net getITerms]] } {
-    dict set touched $name $net
-  }
-}
-foreach net [dict values $touched] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-puts "slice_eco: wires of [dict size $touched] nets taken out"
 
-global_route -end_incremental
+source [file join [file dirname [file normalize [info script]]] slice_route_grt.tcl]
+set_case_analysis 0 [get_ports scan_en]
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # fill and supplies of the new cells
