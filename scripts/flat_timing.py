@@ -55,6 +55,30 @@ def read_log(log, session):
     return figures, problems
 
 
+def slash_divider(spef, out):
+    """The SPEF itself, or a copy under out with / as its divider. sta keeps the slash in
+    an escaped Verilog name as an escaped slash, so a SPEF whose divider is another
+    character finds none of the flat netlist's names."""
+    if not spef.is_file():
+        return spef
+    with open(spef, errors="replace") as stream:
+        header = [next(stream, "") for _ in range(20)]
+    divider = [line.split()[1] for line in header if line.startswith("*DIVIDER") and len(line.split()) > 1]
+    if not divider or divider[0] == "/":
+        return spef
+    copy = out / "parasitics" / f"{spef.parent.parent.name}_{spef.name}"
+    if not copy.exists() or copy.stat().st_mtime < spef.stat().st_mtime:
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        with open(spef, errors="replace") as source, open(copy, "w") as target:
+            for line in source:
+                if line.startswith("*DIVIDER"):
+                    target.write("*DIVIDER /\n")
+                else:
+                    target.write(line.replace("/", "\\/"))
+        print(f"flat_timing: {spef} read with / as its divider, from {copy}", flush=True)
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["top", "slice"])
@@ -89,14 +113,14 @@ def main():
                 "FLAT_SDC": level_modes[mode],
                 "FLAT_LIBS": os.environ.get(f"FLAT_LIBS_{corner}", ""),
                 "FLAT_SLICE_NETLIST": str(args.slice_run / "layout" / "final.v"),
-                "FLAT_SLICE_SPEF": str(args.slice_run / "parasitics" / f"{corner}.spef"),
+                "FLAT_SLICE_SPEF": str(slash_divider(args.slice_run / "parasitics" / f"{corner}.spef", args.out)),
                 "FLAT_INSTANCES": args.instances,
                 "FLAT_CLOCKS": args.clocks,
                 "FLAT_EXTRA_TCL": args.extra_tcl,
             })
             if args.top_run:
                 env["FLAT_TOP_NETLIST"] = str(args.top_run / "layout" / "final.v")
-                env["FLAT_TOP_SPEF"] = str(args.top_run / "parasitics" / f"{corner}.spef")
+                env["FLAT_TOP_SPEF"] = str(slash_divider(args.top_run / "parasitics" / f"{corner}.spef", args.out))
             log = args.out / f"{session}.log"
             (args.out / f"{session}.ports.tsv").unlink(missing_ok=True)
             print(f"flat_timing: {args.level} {session}, log {log}", flush=True)
