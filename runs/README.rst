@@ -43,6 +43,13 @@ eabce67    top      second run, 37dead0 abstract global route    -97.6    -1,224
 eabce67    top      second run, 37dead0 abstract detailed route                                       351   passes 0 to 3
 eabce67    top      second run, 37dead0 abstract final           -75.4    -4,498     -68.7                     extracted, SPEF a corner
 8ecd1f6    flat     stand-in, placed levels      flat in sta     -35.5    -345.1     -4.8                      slice 57.5%, top 71.6%
+bf99a3d    slice    frozen RTL, hold on SPEF     clock tree      -157.7   -6,246     +10.0                  4,748 hold buffers, 14 min
+e7778a8    slice    frozen RTL, M3 0.10 M5 0.15  global route                                0              28.6% of tracks
+e7778a8    slice    frozen RTL                   detailed route                                       0     256,233 um, 21 min
+309e1e2    slice    frozen RTL, full reroute     ECO, extracted  -149.8   -974.0     +3.9             0     390 hold buffers
+309e1e2    slice    frozen RTL                   sign-off        -149.8   -974       -9.1             pass  OPEN, 69.9 mW
+47ae417    top      eabce67 top, routed slice    sign-off        -67.6    -4,559     -103.2           51    OPEN, 450.8 mW
+47ae417    flat     sign-off runs of both levels flat in sta     -149.8   -13,919    -180.9                 607 port slack misses
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -58,3 +65,5 @@ Records
 * Slice clock tree, routing and first sign-off run: ``2026-12-24-slice-route.rst``
 * Flat timing, port slack and utilization, a trial on stand-in inputs: ``2026-12-24-flat-timing.rst``
 * Slice clock tree in the SRAM channels: ``2026-12-24-slice-channels.rst``
+* Slice of the frozen RTL to GDS and its sign-off run: ``2026-12-24-slice-frozen-route.rst``
+* Top GDS, first sign-off run of the top and flat timing: ``2026-12-24-top-signoff.rst``

@@ -1,15 +1,33 @@
 name,figure,value
 shp_slice,bench_batch_cycles,291
 shp_slice,bench_slice_close_latency_cycles,83
-shp_slice,cell_area_um2,5127.33
+shp_slice,cell_area_um2,5294.36
 shp_slice,core_area_um2,19569.4
 shp_slice,die_area_um2,19853.1
 shp_slice,excepted_endpoints,0
 shp_slice,exceptions,2
-shp_slice,hold_slack_ns,-0.006745
+shp_slice,hold_slack_ns,-0.009067
 shp_slice,period_ns,0.943
-shp_slice,power_mw,68.6857
-shp_slice,setup_slack_ns,-0.183263
-shp_slice,synth_cells,31756
-shp_slice,timed_endpoints,17044
-shp_slice,wire_length_um,245495
+shp_slice,power_mw,69.8627
+shp_slice,setup_slack_ns,-0.149842
+shp_slice,synth_cells,32192
+shp_slice,timed_endpoints,18068
+shp_slice,wire_length_um,256733
+shp_top,bench_batch_cycles,291
+shp_top,bench_ingress_latency_cycles,3
+shp_top,bench_ring_latency_cycles,2
+shp_top,bench_rows_per_cycle,5.278
+shp_top,bench_stalled_rows_per_cycle,5.277
+shp_top,cell_area_um2,7384.93
+shp_top,core_area_um2,175841
+shp_top,die_area_um2,176751
+shp_top,excepted_endpoints,458
+shp_top,exceptions,23
+shp_top,hold_slack_ns,-0.103154
+shp_top,max_delays_ns,0.943
+shp_top,period_ns,0.943
+shp_top,power_mw,450.821
+shp_top,setup_slack_ns,-0.067639
+shp_top,synth_cells,32613
+shp_top,timed_endpoints,41235
+shp_top,wire_length_um,1.04869e+06

@@ -98,7 +98,7 @@ done
 # for a shift test, but an unknown on a chain reads as 0, not X.
 timeout 780 verilator --binary --timing -j 3 -Mdir "$work/obj" -o top_scan_shift \
   --top-module top_scan_shift_tb -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  tb/top_scan_shift_tb.sv "$work/sram_stubs.v" tb/models/asap7_sequential_2state.sv \
+  tb/top_scan_shift_tb.sv "$work/sram_stubs.v" tb/scan_shift_cells_2state.sv \
   "$work/slice_netlist_rvt.v" "$work/top_netlist_rvt.v" \
   "$models"/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF}_RVT_TT_201020.v > "$work/build.log" 2>&1 \
   || { grep "^%Error" "$work/build.log" | head -20; fail "build, see $work/build.log"; }

@@ -17,20 +17,18 @@ ingress at the west end and the egress at the east end (`make top-picture`, comm
 commit 52912bc in `doc/images/slice_routed.png` (scripts/layout_png.py on its `6_final.def`,
 the recipe of `make slice-picture-routed`).
 
-The design is not signed off. The slice is routed and has a GDS on the RTL of commit
-52912bc, whose sign-off run passes 22 checks (drc, lvs, routing, equivalence, mutants and
-coverage among them) and fails gatesim, rtl, ir, slack, clocks and electrical, each listed
-in `signoff/pending` (runs record Slice clock tree, routing and first sign-off run). The
-RTL has been frozen since (section RTL freeze). The frozen RTL's slice is placed and has
-a clock tree with its scan chains. Its repair after the tree, on global-route
-parasitics, left -157.6 ps setup and -65.2 ps hold, and the stage then stopped when the
-incremental route after it ended congested (runs record Slice clock tree in the SRAM
-channels). The top is routed to its final stage on the abstract of the
-slice's clock tree, at -75.4 ps setup and -68.7 ps hold with extracted parasitics and
-351 routing violations (runs record Top scan chains, clock tree and routing). Its merged
-GDS and sign-off run, and the flat timing of both levels on sign-off parasitics, wait for
-the routed slice of the frozen RTL. The SRAM figures are estimates, because the
-platform's macros have a typical view only.
+The design is not signed off. Both levels are routed and have a GDS, and each has a
+full sign-off run that ends SIGNOFF OPEN, every miss being listed with its figure in
+`signoff/pending`. The slice of the frozen RTL (section RTL freeze) passes 23 checks, drc,
+lvs and routing among them, and misses setup by 149.8 ps on the hash lanes' multiply,
+output hold by 9.1 ps, clock slew, static IR (3.84%) and data slew (runs record Slice of
+the frozen RTL to GDS and its sign-off run). The top passes 18 checks. It was routed on
+the abstract of the slice's clock tree database of commit 37dead0 and has not been built
+again on the routed slice's views, so it misses hold by up to 103 ps at the slice outputs,
+and it keeps the shorts of its unfinished detailed route, an unbuffered `scan_en` net and
+13% of static IR drop (runs record Top GDS, first sign-off run of the top and flat
+timing). The SRAM figures are estimates, because the platform's macros have a typical
+view only.
 
 ## Targets and results
 
@@ -55,11 +53,18 @@ placed slice's abstract.
 | Slice scan chains | four, stitched by location | 984 flops each, shift simulation passes | `make slice-scan-shift`, commit 37dead0 |
 | Top scan chains | 16, chains 0 to 7 through the rows of slices | eight of 2,952 flops through three slices each, and 1,274, six of 1,273 and 84 flops of the top, so all 32,612 scan flops are on a chain, and the shift simulation passes | `scripts/top_scan_shift.sh` on the top of commit eabce67 with the slice clock-tree database of commit 37dead0 |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
-| Slice sign-off setup and hold | not negative | -183.3 ps setup (drain search, removed in the frozen RTL), -6.7 ps output hold at FF | `signoff run signoff/shp_slice.toml`, routed slice of 52912bc |
 | Top setup and hold, extracted | not negative | -75.4 ps setup at SS, -68.7 ps hold at FF, on the slice's clock tree abstract | `make top-final`, commit eabce67 |
-| Top routing | clean | 351 violations after four passes of the detailed router | `make top-route`, commit eabce67 |
-| Slice static IR drop | at most 1.0% | 4.31% VDD, 3.09% VSS at 68.7 mW | same run; a second M5 strap set is in the frozen RTL's flow |
+| Slice sign-off setup and hold | not negative | -149.8 ps setup (38 endpoints on the hash lanes' multiply), hold met, -9.1 ps output hold at FF | `signoff run signoff/shp_slice.toml`, frozen RTL's routed slice, commit 309e1e2, SIGNOFF OPEN |
+| Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 281.6 ps slew at TT on 8 pins, 79.5 ps skew on 2 of 326 port registers | same run |
+| Slice static IR drop | at most 1.0% | 3.84% VDD, 2.89% VSS at 69.9 mW | same run |
 | Slice DRC, LVS, routing | clean | pass (drc on 44 of 216 windows, LVS by tracing, no device extraction on ASAP7) | same run |
+| Top sign-off setup and hold | not negative | -67.6 ps setup, -103.2 ps hold at SS (slice outputs into the lane stations) | `signoff run signoff/shp_top.toml`, top of eabce67 with the routed slice, commit 47ae417, SIGNOFF OPEN |
+| Top static IR drop | at most 2% | 11.49% VDD, 13.01% VSS at 450.8 mW | same run |
+| Top DRC, LVS, routing | clean | 51 shorts in the router's check, 36 in LVS, 579 drc markers | same run |
+| Utilization, routed | slice 54% at the start, top not given | slice 61.1%, top 72.1% of cells and macros over the core | `make utilization` on both routed databases, commit 47ae417 |
+| Flat timing, both levels extracted | not negative | -149.8 ps setup at SS (inside the slice), -180.9 ps hold at SS (ring stations) | `make flat-timing` on the sign-off runs of commits 309e1e2 and 47ae417 |
+| Slice port slack, flat against alone | at most 20 ps worse | 607 of 2,600 comparisons over, worst -223.9 ps (hold of out_dest[2] at u_slice_3) | `make port-slack`, same runs |
+| Top routing | clean | 351 violations after four passes of the detailed router | `make top-route`, commit eabce67 |
 | SLVT share | at most 35% | 20.6% in the slice, 7.7% in the top, of placed cells without taps | `scripts/check_vt_share.tcl` on `make slice-place` (3feddc5) and `make top-place` (85f977c) |
 
 The run table and the records of the runs are in `runs/`.
