@@ -13,9 +13,9 @@ The design is in ASAP7 at 1.06 GHz, in two levels: the slice `shp_slice`, with f
 The placed top (594.6 x 297.3 um): six slices in two rows facing the spine, the north
 row as placed and the south row mirrored, with the stations in the spine, the dealer and
 ingress at the west end and the egress at the east end (`make top-picture`, commit
-85f977c). The placed slice is in `doc/images/slice_placed.png`, and the routed slice of
-commit 52912bc in `doc/images/slice_routed.png` (scripts/layout_png.py on its `6_final.def`,
-the recipe of `make slice-picture-routed`).
+85f977c). The placed slice is in `doc/images/slice_placed.png`, the routed slice of the frozen
+RTL in `doc/images/slice_routed.png` (`make slice-picture-routed`, commit 309e1e2), and
+the routed top in `doc/images/top_routed.png` (`make top-picture-routed`, commit eabce67).
 
 The design is not signed off. Both levels are routed and have a GDS, and each has a
 full sign-off run that ends SIGNOFF OPEN, every miss being listed with its figure in
