@@ -98,11 +98,11 @@ vt-check-bad: slice-place
 
 # scan shift through the stitched chains of the slice, and a broken chain that must fail
 .PHONY: slice-scan-shift slice-scan-shift-bad
-slice-scan-shift: slice-cts
-	scripts/scan_shift.sh $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/scan_chains.txt $(SLICE_WORK)/scan_shift
+slice-scan-shift: slice-final
+	scripts/scan_shift.sh $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/scan_chains.txt $(SLICE_WORK)/scan_shift
 
-slice-scan-shift-bad: slice-cts
-	SCAN_LAYOUT=$(SLICE_RESULTS)/4_cts.odb SCAN_BAD_LAYOUT=$(SLICE_WORK)/scan_bad.odb \
+slice-scan-shift-bad: slice-final
+	SCAN_LAYOUT=$(SLICE_RESULTS)/6_final.odb SCAN_BAD_LAYOUT=$(SLICE_WORK)/scan_bad.odb \
 	  openroad -no_init -exit tests/cases/scan_shift_bad.tcl
 	@if scripts/scan_shift.sh $(SLICE_WORK)/scan_bad.odb $(SLICE_RESULTS)/scan_chains.txt $(SLICE_WORK)/scan_shift_bad; then \
 	  echo "scan_shift.sh passed a broken chain"; exit 1; \

@@ -16,9 +16,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # mode
-# scan_en is low in the functional mode. Its tree to the SE pins and clock gates,
-# and the paths into SI, are timed in shift.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is low in the functional mode, and sign-off holds it so. The flow leaves it
+# free, as in the slice, so that repair buffers its net to the SE pins and clock gates
+# and the scan paths into SI get hold repair with the functional clock.
+if {[info exists ::SIGNOFF_MODE]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -63,6 +66,17 @@ for { set chain 0 } { $chain < 15 } { incr chain } {
 set scan_max [expr { 0.4 * [get_property [get_clocks clk] period] }]
 set_input_delay {*}$outside -max $scan_max [get_ports [concat scan_en $scan_clk_in]]
 set_input_delay {*}$outside -min 0 [get_ports [concat scan_en $scan_clk_in]]
+
+# scan_en, free in the flow only
+# scan_en changes only between shift and capture, which run at the 100 MHz scan rate,
+# so it has ten core periods to reach the SE pins and clock gates across the top. The
+# flow times it so. Its paths into the apb_pclk flops cross to an asynchronous clock
+# and are not timed. Sign-off holds scan_en in both modes and does not time it.
+if {![info exists ::SIGNOFF_MODE]} {
+  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold 9 -from [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -from [get_ports scan_en] -to [get_clocks apb_pclk]
+}
 set_output_delay {*}$outside -max $scan_max [get_ports $scan_clk_out]
 set_output_delay {*}$outside -min 0 [get_ports $scan_clk_out]
 

@@ -15,10 +15,10 @@ for file in "$layout" "$chain_file"; do
 done
 mkdir -p "$work"
 
-# netlist without the physical-only cells
+# netlist without taps, fill and decap
 cat > "$work/write_netlist.tcl" <<TCL
 read_db $layout
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_SL} $work/netlist.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*} $work/netlist.v
 TCL
 openroad -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
   || { tail -5 "$work/write_netlist.log"; echo "FAIL scan shift: no netlist"; exit 1; }

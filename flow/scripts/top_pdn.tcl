@@ -55,13 +55,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# slices: their M5 straps are their supply pins, reached from M8 by stacked vias
+# slices: their M5 straps are their supply pins
 # pdngen clears the core grid over a macro on the layers of its macro grid, so the
-# slices carry their own M8 straps, on the same pattern as the core grid.
+# slices carry their own M6, M7 and M8 straps: M6 and M7 as in the core grid, M8 on the
+# same pattern as the core grid. A stack straight from M5 to M8 leaves M6 pads 1.536 um
+# tall, over the deck's 0.64 um limit for M6 (M6.W.2), and M7 pads that do not enclose
+# the V7 cuts (V7.M7.EN.1); the M6 straps also join the M5 straps every 5.4 um.
 set slice_offset [expr { fmod([ord::dbu_to_microns $slice_h] / 2, $m8_pitch) - $m8_width / 2 }]
 define_pdn_grid -name slice -macro -cells shp_slice -voltage_domains CORE -grid_over_boundary \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid slice -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch $m8_pitch -offset $slice_offset -starts_with POWER
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M5 M6} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
