@@ -15,20 +15,21 @@ row as placed and the south row mirrored, with the stations in the spine, the de
 ingress at the west end and the egress at the east end (`make top-picture`, commit
 85f977c). The placed slice is in `doc/images/slice_placed.png`, the routed slice of the frozen
 RTL in `doc/images/slice_routed.png` (`make slice-picture-routed`, commit 309e1e2), and
-the routed top in `doc/images/top_routed.png` (`make top-picture-routed`, commit eabce67).
+the routed top in `doc/images/top_routed.png` (`make top-picture-routed`, commit 2af1cf2).
 
 The design is not signed off. Both levels are routed and have a GDS, and each has a
-full sign-off run that ends SIGNOFF OPEN, every miss being listed with its figure in
-`signoff/pending`. The slice of the frozen RTL (section RTL freeze) passes 23 checks, drc,
-lvs and routing among them, and misses setup by 149.8 ps on the hash lanes' multiply,
-output hold by 9.1 ps, clock slew, static IR (3.84%) and data slew (runs record Slice of
-the frozen RTL to GDS and its sign-off run). The top passes 18 checks. It was routed on
-the abstract of the slice's clock tree database of commit 37dead0 and has not been built
-again on the routed slice's views, so it misses hold by up to 103 ps at the slice outputs,
-and it keeps the shorts of its unfinished detailed route, an unbuffered `scan_en` net and
-13% of static IR drop (runs record Top GDS, first sign-off run of the top and flat
-timing). The SRAM figures are estimates, because the platform's macros have a typical
-view only.
+full sign-off run that ends SIGNOFF OPEN or FAIL, every miss being listed with its figure
+in `signoff/pending`. The slice of the frozen RTL (section RTL freeze) passes 23 checks,
+drc, lvs and routing among them, and misses setup by 149.8 ps on the hash lanes'
+multiply, output hold by 9.1 ps, clock slew, static IR (3.84%) and data slew (runs
+record Slice of the frozen RTL to GDS and its sign-off run). The top, built again on the
+routed slice's views, routes clean and passes drc, lvs and the slice LEF comparison, and
+misses setup by 140.9 ps at the egress clock gates, hold by 62.5 ps at the ring input,
+port skew, clock slew and 9.7% of static IR drop (runs record Top built again on the
+routed slice's views). Gate-level simulation fails at both levels from non-zero start
+states, because the slice's reset register has no reset (runs record Gate-level
+simulation from random and all-ones starts). The SRAM figures are estimates, because the
+platform's macros have a typical view only.
 
 ## Targets and results
 
@@ -50,21 +51,21 @@ placed slice's abstract.
 | Top outline | 2:1 | 594.56 x 297.28 um, 2.000:1 | `make top-floorplan`, commit 85f977c |
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
-| Slice scan chains | four, stitched by location | 984 flops each, shift simulation passes | `make slice-scan-shift`, commit 37dead0 |
+| Slice scan chains | four, stitched by location | 984 flops each, shift simulation passes | `make slice-scan-shift` on the routed slice, commit 2af1cf2 |
 | Top scan chains | 16, chains 0 to 7 through the rows of slices | eight of 2,952 flops through three slices each, and 1,274, six of 1,273 and 84 flops of the top, so all 32,612 scan flops are on a chain, and the shift simulation passes | `scripts/top_scan_shift.sh` on the top of commit eabce67 with the slice clock-tree database of commit 37dead0 |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
-| Top setup and hold, extracted | not negative | -75.4 ps setup at SS, -68.7 ps hold at FF, on the slice's clock tree abstract | `make top-final`, commit eabce67 |
+| Top setup and hold, extracted | not negative | -114.9 ps setup at SS, -85.3 ps hold, on the routed slice's views | `make top-final`, commit 2af1cf2 |
 | Slice sign-off setup and hold | not negative | -149.8 ps setup (38 endpoints on the hash lanes' multiply), hold met, -9.1 ps output hold at FF | `signoff run signoff/shp_slice.toml`, frozen RTL's routed slice, commit 309e1e2, SIGNOFF OPEN |
 | Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 281.6 ps slew at TT on 8 pins, 79.5 ps skew on 2 of 326 port registers | same run |
 | Slice static IR drop | at most 1.0% | 3.84% VDD, 2.89% VSS at 69.9 mW | same run |
 | Slice DRC, LVS, routing | clean | pass (drc on 44 of 216 windows, LVS by tracing, no device extraction on ASAP7) | same run |
-| Top sign-off setup and hold | not negative | -67.6 ps setup, -103.2 ps hold at SS (slice outputs into the lane stations) | `signoff run signoff/shp_top.toml`, top of eabce67 with the routed slice, commit 47ae417, SIGNOFF OPEN |
-| Top static IR drop | at most 2% | 11.49% VDD, 13.01% VSS at 450.8 mW | same run |
-| Top DRC, LVS, routing | clean | 51 shorts in the router's check, 36 in LVS, 579 drc markers | same run |
-| Utilization, routed | slice 54% at the start, top not given | slice 61.1%, top 72.1% of cells and macros over the core | `make utilization` on both routed databases, commit 47ae417 |
+| Top sign-off setup and hold | not negative | -140.9 ps setup at SS (m0_axis_tready into the egress clock gates), -62.5 ps hold at SS (ring_in into the first station) | `signoff run signoff/shp_top.toml`, top of 2af1cf2 on the routed slice's views, SIGNOFF FAIL on stale pending rows only |
+| Top static IR drop | at most 2% | 9.71% VDD, 10.37% VSS at 451.2 mW | same run |
+| Top DRC, LVS, routing | clean | pass (drc on 360 of 1,800 windows, LVS by tracing) | same run |
+| Utilization, routed | slice 54% at the start, top not given | slice 61.1%, top 72.3% of cells and macros over the core | `make utilization` on both routed databases, commit 2af1cf2 |
 | Flat timing, both levels extracted | not negative | -149.8 ps setup at SS (inside the slice), -180.9 ps hold at SS (ring stations) | `make flat-timing` on the sign-off runs of commits 309e1e2 and 47ae417 |
 | Slice port slack, flat against alone | at most 20 ps worse | 607 of 2,600 comparisons over, worst -223.9 ps (hold of out_dest[2] at u_slice_3) | `make port-slack`, same runs |
-| Top routing | clean | 351 violations after four passes of the detailed router | `make top-route`, commit eabce67 |
+| Top routing | clean | 0 violations after 12 passes of the detailed router | `make top-route`, commit 2af1cf2 |
 | SLVT share | at most 35% | 20.6% in the slice, 7.7% in the top, of placed cells without taps | `scripts/check_vt_share.tcl` on `make slice-place` (3feddc5) and `make top-place` (85f977c) |
 
 The run table and the records of the runs are in `runs/`.
@@ -126,11 +127,12 @@ they must fail: `make top-check-floorplan-bad`, `make vt-check-bad`, `make reset
 `make port-slack-bad` and `make utilization-bad`. `make vt-check` holds both placed
 levels to the SLVT share. `make slice-cts` stitches the slice's four scan chains by location
 (`flow/scripts/slice_scan_chains.tcl`) and builds its clock tree, and `make
-slice-scan-shift` shifts random data through every chain in a gate-level simulation.
+slice-scan-shift` shifts random data through every chain of the routed slice's
+`6_final.odb` in a gate-level simulation.
 `make slice-grt`, `make slice-route` and `make slice-final` carry the slice through
 global route, detailed routing and GDS, with `make slice-eco` between the last two
-(`flow/scripts/slice_eco.tcl`, a repair on extracted parasitics that has not been run
-yet), and `make slice-views` writes its LEF and its
+(`flow/scripts/slice_eco.tcl`, a repair on extracted parasitics followed by a new
+detailed route), and `make slice-views` writes its LEF and its
 Liberty for each corner, in a session a corner, for the top's sign-off. `make
 ir-sources` writes the IR feed points of both levels into `signoff/`. `make signoff`
 builds both levels to GDS from a clean checkout and runs both sign-off runs and the
@@ -150,8 +152,9 @@ routing.
 slice's own netlist and parasitics, from the layout and parasitics of both levels'
 sign-off runs (`FLAT_TOP_RUN`, `FLAT_SLICE_RUN`). `make port-slack` compares the slack of
 every slice port there with the slice alone, and `make utilization` measures both routed
-databases. They have been tried only on stand-ins from the placed databases
-(`make flat-standin`, runs record Flat timing, port slack and utilization).
+databases. They run on the sign-off runs of both levels (runs record Top GDS, first
+sign-off run of the top and flat timing). `make flat-standin` builds stand-ins from the
+placed databases for trying the scripts without sign-off runs.
 
 `build/` may be a link to a folder elsewhere, so that results survive a new checkout.
 Every stage reruns only when the content of its inputs changes.
