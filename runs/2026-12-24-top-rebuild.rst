@@ -69,6 +69,22 @@ lvs                       36 shorts                  pass (traced, no devices)
 IR drop VDD, VSS          11.49%, 13.01%             9.71%, 10.37%
 ========================= ========================== ===============================
 
+Flat timing
+-----------
+
+``make flat-timing`` on this run and the slice's sign-off run (commit 309e1e2):
+
+::
+
+    mode  corner  setup_wns_ps  setup_tns_ps  hold_wns_ps  hold_tns_ps
+    func  SS      -149.84       -9706.18      -151.06      -79942.68
+    func  FF      80.14         0.00          -79.95       -59951.45
+
+Setup is the slice's own miss on the hash lanes' multiply. The hold misses run from
+``ring_in`` into the first ring station, as in the top's own run, but 89 ps worse at SS,
+since the flat mean arrival that the input delay refers to counts every slice register.
+Port slack against the slice alone has not been compared again on this run.
+
 Still open
 ----------
 

@@ -50,6 +50,15 @@ e7778a8    slice    frozen RTL                   detailed route                 
 309e1e2    slice    frozen RTL                   sign-off        -149.8   -974       -9.1             pass  OPEN, 69.9 mW
 47ae417    top      eabce67 top, routed slice    sign-off        -67.6    -4,559     -103.2           51    OPEN, 450.8 mW
 47ae417    flat     sign-off runs of both levels flat in sta     -149.8   -13,919    -180.9                 607 port slack misses
+2af1cf2+   top      scan_en free, no multicycle  detailed place  -629.6   -1,260,184 -0.1                      stopped, scan_en paths
+2af1cf2+   top      scan_en multicycle, 2 clocks clock tree                          -80,865                   stopped, apb_pclk hold
+2af1cf2    top      routed slice's views         detailed place  -66.4    -151.6     -0.1                      72% with slices
+2af1cf2    top      routed slice's views         clock tree      -157.1   -5,004     -7.0                      15,301 hold buffers
+2af1cf2    top      routed slice's views         global route    -139.6   -1,339     -77.4   0                 1.16 m of wire
+2af1cf2    top      routed slice's views         detailed route                                       0     passes 0 to 11
+2af1cf2    top      routed slice's views         final           -114.9   -3,538     -85.3                     extracted
+2af1cf2    top      routed slice's views         sign-off        -140.9   -3,934     -62.5            pass  FAIL on stale rows, 451.2 mW
+2af1cf2    flat     sign-off runs of both levels flat in sta     -149.8   -9,706     -151.1                 ring_in hold, FF -80.0
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -67,3 +76,5 @@ Records
 * Slice clock tree in the SRAM channels: ``2026-12-24-slice-channels.rst``
 * Slice of the frozen RTL to GDS and its sign-off run: ``2026-12-24-slice-frozen-route.rst``
 * Top GDS, first sign-off run of the top and flat timing: ``2026-12-24-top-signoff.rst``
+* Gate-level simulation from random and all-ones starts: ``2026-12-24-gatesim-starts.rst``
+* Top built again on the routed slice's views: ``2026-12-24-top-rebuild.rst``

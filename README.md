@@ -52,7 +52,7 @@ placed slice's abstract.
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
 | Slice scan chains | four, stitched by location | 984 flops each, shift simulation passes | `make slice-scan-shift` on the routed slice, commit 2af1cf2 |
-| Top scan chains | 16, chains 0 to 7 through the rows of slices | eight of 2,952 flops through three slices each, and 1,274, six of 1,273 and 84 flops of the top, so all 32,612 scan flops are on a chain, and the shift simulation passes | `scripts/top_scan_shift.sh` on the top of commit eabce67 with the slice clock-tree database of commit 37dead0 |
+| Top scan chains | 16, chains 0 to 7 through the rows of slices | eight of 2,952 flops through three slices each, and 1,274, six of 1,273 and 84 flops of the top, so all 32,612 scan flops are on a chain, and the shift simulation passes | `make top-scan-shift` on the routed top of commit 2af1cf2 with the routed slice |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
 | Top setup and hold, extracted | not negative | -114.9 ps setup at SS, -85.3 ps hold, on the routed slice's views | `make top-final`, commit 2af1cf2 |
 | Slice sign-off setup and hold | not negative | -149.8 ps setup (38 endpoints on the hash lanes' multiply), hold met, -9.1 ps output hold at FF | `signoff run signoff/shp_slice.toml`, frozen RTL's routed slice, commit 309e1e2, SIGNOFF OPEN |
@@ -63,8 +63,8 @@ placed slice's abstract.
 | Top static IR drop | at most 2% | 9.71% VDD, 10.37% VSS at 451.2 mW | same run |
 | Top DRC, LVS, routing | clean | pass (drc on 360 of 1,800 windows, LVS by tracing) | same run |
 | Utilization, routed | slice 54% at the start, top not given | slice 61.1%, top 72.3% of cells and macros over the core | `make utilization` on both routed databases, commit 2af1cf2 |
-| Flat timing, both levels extracted | not negative | -149.8 ps setup at SS (inside the slice), -180.9 ps hold at SS (ring stations) | `make flat-timing` on the sign-off runs of commits 309e1e2 and 47ae417 |
-| Slice port slack, flat against alone | at most 20 ps worse | 607 of 2,600 comparisons over, worst -223.9 ps (hold of out_dest[2] at u_slice_3) | `make port-slack`, same runs |
+| Flat timing, both levels extracted | not negative | -149.8 ps setup at SS (inside the slice), -151.1 ps hold at SS and -80.0 ps at FF (ring_in into the first station) | `make flat-timing` on the sign-off runs of commits 309e1e2 (slice) and 2af1cf2 (top) |
+| Slice port slack, flat against alone | at most 20 ps worse | 607 of 2,600 comparisons over, worst -223.9 ps (hold of out_dest[2] at u_slice_3) | `make port-slack` on the sign-off runs of commits 309e1e2 and 47ae417, the top before its rebuild |
 | Top routing | clean | 0 violations after 12 passes of the detailed router | `make top-route`, commit 2af1cf2 |
 | SLVT share | at most 35% | 20.6% in the slice, 7.7% in the top, of placed cells without taps | `scripts/check_vt_share.tcl` on `make slice-place` (3feddc5) and `make top-place` (85f977c) |
 
