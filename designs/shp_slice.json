@@ -12,6 +12,7 @@
     "rtl/shp_scatter.sv",
     "rtl/shp_drain.sv",
     "rtl/shp_batch_engine.sv",
+    "rtl/shp_reset_stage.sv",
     "rtl/shp_slice.sv"
   ],
   "inc": [],

@@ -41,17 +41,27 @@ module shp_reset #(
   // core reset pipeline
   // The slices register rst_n once more inside, so the top logic takes its
   // reset one stage further down than the slice pins and both leave reset on
-  // the same edge. The stages are kept apart because synthesis would merge
-  // the column copies into one register.
+  // the same edge.
   logic                   spine_rst_n;
   logic [NUM_COLUMNS-1:0] column_stage_n;
   logic [1:0]             top_stage_n;
 
-  (* keep *)
   always_ff @(posedge clk) begin
-    spine_rst_n    <= core_gate_n;
-    column_stage_n <= {NUM_COLUMNS{spine_rst_n}};
-    top_stage_n    <= {top_stage_n[0], spine_rst_n};
+    spine_rst_n <= core_gate_n;
+    top_stage_n <= {top_stage_n[0], spine_rst_n};
+  end
+
+  // column stages
+  // Preset by core_gate_n, so the slice pins fall with rst_n before any edge. A cell
+  // for each column also keeps the copies apart, which synthesis merged as plain
+  // registers.
+  for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_column
+    shp_reset_stage u_stage (
+      .clk   (clk),
+      .rst_n (core_gate_n),
+      .d     (spine_rst_n),
+      .q     (column_stage_n[c])
+    );
   end
 
   assign column_rst_n = column_stage_n;

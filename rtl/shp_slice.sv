@@ -27,11 +27,16 @@ module shp_slice (
 );
 
   // reset register
+  // Preset by rst_n, so the SRAMs are idle from power-up whatever the start state, and
+  // released one edge after rst_n rises.
   logic reset_n;
 
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
-  end
+  shp_reset_stage u_reset_stage (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (rst_n),
+    .q     (reset_n)
+  );
 
   // scan chains are stitched by the flow
   assign scan_out = 4'd0;

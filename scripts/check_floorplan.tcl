@@ -196,12 +196,16 @@ proc from_scan_enable {net} {
   }
   return 0
 }
+# The reset register is the one preset flop, outside the chains.
 set flops 0
 set tied 0
+set reset_flops 0
 set problems {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+  if {[string match DFFASRHQN* $master] && [string match u_reset_stage/* [$inst getName]]} {
+    incr reset_flops
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     lappend problems "[$inst getName] is a $master"
   } elseif {[regexp {^SDF} $master]} {
     incr flops
@@ -215,8 +219,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {!$flops} { lappend problems "no scan flops" }
+if {$reset_flops != 1} { lappend problems "$reset_flops reset register flops, not 1" }
 result [expr {[llength $problems] ? "FAIL" : "PASS"}] scan \
-  [expr {[llength $problems] ? "[llength $problems] problems, first: [lindex $problems 0]" : "$flops flops are scan flops, SE and every clock gate's SE on scan_en"}]
+  [expr {[llength $problems] ? "[llength $problems] problems, first: [lindex $problems 0]" : "$flops flops are scan flops besides the reset register, SE and every clock gate's SE on scan_en"}]
 if {$tied == $flops} {
   result OPEN chains "not stitched yet: SI of all $flops flops is tied low"
 } else {

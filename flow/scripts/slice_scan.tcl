@@ -14,6 +14,7 @@ set tie_net [odb::dbNet_create $block scan_tie_low]
 
 # DFFHQNx* to SDFHx* of the same drive and threshold
 # swapMaster refuses masters with more pins, so each flop is made anew under its own name.
+# The preset reset register (DFFASRHQN) stays outside the chains.
 set swapped {}
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQN(x\d+_ASAP7_75t_[LRS]+)$} [[$inst getMaster] getName] -> drive]} continue
@@ -43,13 +44,23 @@ foreach inst [$block getInsts] {
 set tie_lib [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_lib/$tie_cell/$tie_port
 
-# nothing but scan flops and clock gates may hold state
+# nothing but scan flops, clock gates and the reset register may hold state
+set reset_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+  if {[string match DFFASRHQN* $master_name]} {
+    if {![string match u_reset_stage/* [$inst getName]]} {
+      error "slice_scan: [$inst getName] is a $master_name outside the reset register"
+    }
+    incr reset_flops
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master_name]} {
     error "slice_scan: [$inst getName] is a $master_name, which has no place in the scan plan"
   }
+}
+if {$reset_flops != 1} {
+  error "slice_scan: $reset_flops reset register flops, not 1"
 }
 dict for {master count} $swapped {
   puts "slice scan: $count flops now $master, SE on scan_en, SI tied low"
 }
+puts "slice scan: reset register left out of the chains"

@@ -20,8 +20,8 @@ set tie_net [odb::dbNet_create $block top_scan_tie_low]
 [$tie findITerm $tie_port] connect $tie_net
 
 # DFFHQNx* to SDFHx* of the same drive and threshold
-# swapMaster refuses a master with more pins. The reset synchronizers (DFFASRHQN)
-# stay outside the chains.
+# swapMaster refuses a master with more pins. The reset synchronizers and the column
+# stages (DFFASRHQN) stay outside the chains.
 set swapped {}
 foreach inst [$block getInsts] {
   if { ![regexp {^DFFHQN(x\d+_ASAP7_75t_[LRS]+)$} [[$inst getMaster] getName] -> variant] } {
@@ -53,15 +53,15 @@ foreach inst [$block getInsts] {
 set tie_lib [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_lib/$tie_cell/$tie_port
 
-# state only in scan flops, clock gates and the reset synchronizers
-set synchronizers 0
+# state only in scan flops, clock gates and the preset flops of shp_reset
+set reset_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { [string match DFFASRHQN* $master_name] } {
-    if { ![string match u_reset.*sync* [$inst getName]] } {
-      error "top_scan_swap: [$inst getName] is a $master_name outside the reset synchronizers"
+    if { ![string match u_reset.*sync* [$inst getName]] && ![string match u_reset.g_column*.u_stage.* [$inst getName]] } {
+      error "top_scan_swap: [$inst getName] is a $master_name outside the reset synchronizers and column stages"
     }
-    incr synchronizers
+    incr reset_flops
   } elseif { [regexp {^(DFF|DHL|DLL)} $master_name] } {
     error "top_scan_swap: [$inst getName] is a $master_name, which no scan chain can take"
   }
@@ -69,5 +69,5 @@ foreach inst [$block getInsts] {
 dict for {master count} $swapped {
   puts "top_scan_swap: $count flops now $master, SE on scan_en, SI tied low"
 }
-puts "top_scan_swap: $synchronizers reset synchronizer flops left out of the chains"
+puts "top_scan_swap: $reset_flops reset flops left out of the chains"
 write_db $::env(TOP_LAYOUT)
