@@ -46,6 +46,18 @@ set_input_delay {*}$outside -min $budget_input_min [get_ports out_ready]
 set_input_delay {*}$outside -max $budget_input_max [get_ports {rst_n cfg_*}]
 set_input_delay {*}$outside -min $budget_input_min [get_ports {rst_n cfg_*}]
 
+# reset register
+# rst_n presets the reset register at once, and D takes rst_n for the release one edge
+# later, a path that keeps the port budget above. The path into SETN is asynchronous
+# and is bounded by one core period (943 ps, the longest set_max_delay allowed), as the
+# top bounds rst_n into its synchronizers. It has no removal check: an early release
+# would reach an edge at which D still takes the low rst_n, so the register stays preset.
+set reset_set_pin [get_pins u_reset_stage/u_flop/SETN]
+
+# rst_n into the preset, asynchronous, no removal check
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to $reset_set_pin
+set_false_path -hold -from [get_ports rst_n] -to $reset_set_pin
+
 # status
 set_output_delay {*}$outside -max $budget_output_max [get_ports stat_*]
 set_output_delay {*}$outside -min $budget_output_min [get_ports stat_*]

@@ -41,3 +41,10 @@ set_input_delay {*}$outside -max $shift_max [get_ports {rst_n in_valid in_close 
 set_input_delay {*}$outside -min $budget_input_min [get_ports {rst_n in_valid in_close in_row[*] out_ready cfg_*}]
 set_output_delay {*}$outside -max $shift_max [get_ports {in_ready out_valid out_row[*] out_dest[*] out_run_start out_batch_end stat_*}]
 set_output_delay {*}$outside -min $budget_output_min [get_ports {in_ready out_valid out_row[*] out_dest[*] out_run_start out_batch_end stat_*}]
+
+# reset register, as in the functional mode
+set reset_set_pin [get_pins u_reset_stage/u_flop/SETN]
+
+# rst_n into the preset, asynchronous, no removal check
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to $reset_set_pin
+set_false_path -hold -from [get_ports rst_n] -to $reset_set_pin

@@ -100,7 +100,8 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 # rst_n and apb_presetn are asynchronous and reach only the RESETN and SETN pins of
 # their two-stage synchronizers and of the egress gate flop, which release on their
 # own clock. Each arrival is bounded by one core period (943 ps, the longest
-# set_max_delay allowed).
+# set_max_delay allowed). The column stages take SETN from the core synchronizer's
+# output on clk, so those pins are timed for recovery and removal with no exception.
 set core_reset_pins [get_pins {u_reset.u_core_sync.u_stage_0/RESETN u_reset.u_core_sync.u_stage_1/SETN
   u_reset.u_egress_sync/SETN}]
 set apb_reset_pins [get_pins {u_reset.u_apb_sync.u_stage_0/RESETN u_reset.u_apb_sync.u_stage_1/SETN}]

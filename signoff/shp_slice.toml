@@ -60,3 +60,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four scan chains are stitched by location on the placed slice, after synthesis"
+
+# rst_n presets the reset register at once and is released through its D one edge later,
+# a single stage: the top releases rst_n from its column stages on clk, so the slice needs
+# no synchronizer of its own
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reset_stage/u_flop"]
+reason = "asynchronous preset of the reset register; the release comes from the top's column stages on clk and is timed through D, and an early release meets an edge at which D still takes the low rst_n"
