@@ -649,9 +649,9 @@ module shp_slice_tb;
       transfer_queue.delete();
       rst_n <= 1'b0;
       in_valid <= 1'b0;
-      // rst_n passes the input register first, so outputs are judged from the second edge on
-      repeat (2) @(posedge clk);
-      repeat (4) begin
+      // the reset register is preset at once, so outputs are judged from the first edge on
+      @(posedge clk);
+      repeat (5) begin
         @(posedge clk);
         if (out_valid || stat_batch_done) fail("out_valid or stat_batch_done high in reset");
       end
@@ -696,6 +696,20 @@ module shp_slice_tb;
           push_close();
         end
         push_rows(2 * BATCH_ROWS);
+        wait_idle();
+      end
+      // resets while rows leave, so that the lane register must clear at the first edge
+      for (int round = 0; round < 3; round++) begin
+        configure(stim_rand(), stim_range(2, 256));
+        ready_mode = READY_HIGH;
+        push_rows(BATCH_ROWS);
+        while (!out_valid) @(posedge clk);
+        repeat (stim_range(0, 100)) @(posedge clk);
+        while (!out_valid) @(posedge clk);
+        note($sformatf("round %0d: reset with rows leaving, %0d rows in the slice", round + 10, outstanding()));
+        pulse_reset();
+        push_rows(stim_range(1, 20));
+        push_close();
         wait_idle();
       end
     endtask
