@@ -202,3 +202,28 @@ way, with the cases below.
        asserts with ``rst_n`` and releases one edge later, while the egress registers
        are still in reset.
      - ``bench:test=reset_traffic`` and ``bench:test=reset_min``, top placement run
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Sign-off's gate-level simulation from the all-ones start: the slice's reset
+       register had no reset and held 1 for the first edge while ``rst_n`` was low, so
+       a histogram macro read and wrote word 63 at one edge. At the top the column
+       stages, also without reset, kept every slice out of reset for edges 0 to 2, and
+       the batch engine's checks fired from all-ones and random starts.
+     - major
+     - The slice's reset register and the top's column stages are ``DFFASRHQNx1``
+       cells behind ``shp_reset_stage``, preset by ``rst_n`` and by the core
+       synchronizer's output, and released on the same edge as before.
+     - ``slice:test=reset`` (outputs judged from the first edge, resets while rows
+       leave); sign-off ``gatesim`` at both levels once they are built again

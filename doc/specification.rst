@@ -68,7 +68,8 @@ Unit               Job
 ``shp_scatter``    staging read, second hash lane, offset read-modify-write, output write
 ``shp_drain``      run search in the map, end offsets, output read, lane registers
 ``shp_batch_engine`` buffer ownership, the batch schedule and its interlocks
-wrappers           ``shp_sram_sp_256x128``, ``shp_sram_tp_64x64``, ``shp_clock_gate``
+wrappers           ``shp_sram_sp_256x128``, ``shp_sram_tp_64x64``, ``shp_clock_gate``,
+                   ``shp_reset_stage``
 ================== =========================================================================
 
 Two hash lanes are used: one for counting while a batch fills, and one for the scatter,
@@ -205,12 +206,17 @@ chain through a synchronizer would break the crossing structure. Their outputs f
 ports' ``tready``, ``tvalid`` and ``pready`` low in the cycle of the assertion. The core
 reset then runs through a register pipeline to the slices, and the top's own logic is
 released from the same pipeline on the edge on which the slices are released. The top
-can therefore never run while a slice still drives a row from before the reset. A reset
-held low for four cycles of its clock covers the synchronizer and that pipeline. The
-egress ``tvalid`` is gated by a copy of the synchronizer output in a third
-``DFFASRHQNx1`` at the east edge, which asserts with ``rst_n`` and releases one edge
-later, while the egress registers are still in reset. A gate from the synchronizer at
-the west edge would spend most of the 445 ps of the egress outputs on the wire.
+can therefore never run while a slice still drives a row from before the reset. The
+pipeline's column stages and the register that takes ``rst_n`` inside each slice are
+``DFFASRHQNx1`` cells as well, behind ``shp_reset_stage``, preset by the synchronizer's
+output and by the slice's ``rst_n``. A slice is thus in reset from the moment ``rst_n``
+falls, whatever its registers held at power-up, and its SRAMs stay idle until it is
+released, on the same edge as before. A reset held low for four cycles of its clock
+covers the synchronizer and that pipeline. The egress ``tvalid`` is gated by a copy of
+the synchronizer output in a third ``DFFASRHQNx1`` at the east edge, which asserts with
+``rst_n`` and releases one edge later, while the egress registers are still in reset. A
+gate from the synchronizer at the west edge would spend most of the 445 ps of the egress
+outputs on the wire.
 
 Every other flip-flop is a scan flop with a synchronous reset or none. Each slice has four
 chains, stitched by location on the placed slice: the flops are taken in a serpentine over

@@ -50,6 +50,8 @@ e7778a8    slice    frozen RTL                   detailed route                 
 309e1e2    slice    frozen RTL                   sign-off        -149.8   -974       -9.1             pass  OPEN, 69.9 mW
 47ae417    top      eabce67 top, routed slice    sign-off        -67.6    -4,559     -103.2           51    OPEN, 450.8 mW
 47ae417    flat     sign-off runs of both levels flat in sta     -149.8   -13,919    -180.9                 607 port slack misses
+dee1a83    slice    preset reset register        global place    -2.0     -2.9       -4.9
+dee1a83    slice    preset reset register        detailed place  +2.7     0          -4.7                      57.9% placed, 3,935 scan flops
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -67,3 +69,4 @@ Records
 * Slice clock tree in the SRAM channels: ``2026-12-24-slice-channels.rst``
 * Slice of the frozen RTL to GDS and its sign-off run: ``2026-12-24-slice-frozen-route.rst``
 * Top GDS, first sign-off run of the top and flat timing: ``2026-12-24-top-signoff.rst``
+* Gate-level simulation from random and all-ones starts, and the preset reset register: ``2026-12-24-gatesim-starts.rst``

@@ -77,6 +77,13 @@ sign-off run): the counting lane registers its key (52912bc), the drain searches
 of the occupancy map (aeb754f), and the SRAMs stay idle in reset (bd8b673). From here an
 RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
+One change has followed. Sign-off's gate-level simulation failed from the all-ones and
+random starts, because the slice's reset register and the top's column stages had no
+reset of their own; both are now preset flops behind `shp_reset_stage` (519d265, runs
+record Gate-level simulation from random and all-ones starts). The layouts and sign-off
+runs in the table above are of the RTL before it, and both levels need building again
+from synthesis.
+
 The slice outline follows from a utilization of 54% of standard cells and macros over the
 core at the first synthesis, and the top's from the slices, the 44 um spine and the
 channels in a 2:1 rectangle (specification, sections Slice and Top of the floorplan):
