@@ -59,6 +59,8 @@ e7778a8    slice    frozen RTL                   detailed route                 
 2af1cf2    top      routed slice's views         final           -114.9   -3,538     -85.3                     extracted
 2af1cf2    top      routed slice's views         sign-off        -140.9   -3,934     -62.5            pass  FAIL on stale rows, 451.2 mW
 2af1cf2    flat     sign-off runs of both levels flat in sta     -149.8   -9,706     -151.1                 ring_in hold, FF -80.0
+dee1a83    slice    preset reset register        global place    -2.0     -2.9       -4.9
+dee1a83    slice    preset reset register        detailed place  +2.7     0          -4.7                      57.9% placed, 3,935 scan flops
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -76,5 +78,5 @@ Records
 * Slice clock tree in the SRAM channels: ``2026-12-24-slice-channels.rst``
 * Slice of the frozen RTL to GDS and its sign-off run: ``2026-12-24-slice-frozen-route.rst``
 * Top GDS, first sign-off run of the top and flat timing: ``2026-12-24-top-signoff.rst``
-* Gate-level simulation from random and all-ones starts: ``2026-12-24-gatesim-starts.rst``
+* Gate-level simulation from random and all-ones starts, and the preset reset register: ``2026-12-24-gatesim-starts.rst``
 * Top built again on the routed slice's views: ``2026-12-24-top-rebuild.rst``
