@@ -4,4 +4,23 @@
 rename repair_timing_helper flow_repair_timing_helper
 proc repair_timing_helper { args } {
   flow_repair_timing_helper -setup {*}$args
+  port_hold_repair
+}
+
+# Hold from the input ports is repaired here alone. The ring stations see clk about
+# 110 ps after the mean arrival that the ports' minimum delay of zero counts from, and
+# that gap opened only with the clock nets' global-route parasitics (ring_in at -7 ps
+# after the tree, -77 ps here, -62.5 ps at sign-off). Every path launched by a register
+# or a slice is set false for hold during the repair and given back afterwards with the
+# same list.
+proc port_hold_repair { } {
+  set starts [concat [all_registers -clock_pins] [get_pins -quiet {u_slice_*/clk}]]
+  puts [format "top_grt: port hold repair, worst hold %.1f ps before" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set_false_path -hold -from $starts
+  puts [format "top_grt: worst hold from the ports %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  repair_timing -hold -hold_margin 15 -verbose
+  unset_path_exceptions -hold -from $starts
+  puts [format "top_grt: port hold repair done, worst hold %.1f ps after" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
