@@ -42,10 +42,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Slew and capacitance are repaired on the extracted wires with the margins that the
 # global route repair could not carry. Setup is repaired with scan_en low, hold with it
 # free so that the shift paths into SI are covered.
-repair_design -slew_margin 10 -cap_margin 10
+# The full route after this repair moves wires. With a slew margin of 10% the routed
+# slice of commit 309e1e2 kept 102 pins over the limit at SS (0.61 ns at worst, on
+# nets whose new wires ran round the SRAM columns), so the margin is 30%.
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The outputs get 15 ps more hold margin than the rest. Sign-off read the outputs of
+# the slice of commit 309e1e2 13 ps worse than this repair did (-9.1 ps at FF against
+# +3.9 ps), and a margin that large on every path would add buffers across the slice.
+# Hold into the registers and SRAMs is set false for this repair alone and given back
+# afterwards with the same lists.
+set macros [get_cells * -filter "ref_name =~ fake*"]
+set inside [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction == input"]]
+set_false_path -hold -to $inside
+puts [format "slice_eco: worst output hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+repair_timing -hold -hold_margin [expr { $::env(HOLD_SLACK_MARGIN) + 15 }]
+unset_path_exceptions -hold -to $inside
 set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells move in legalization.
