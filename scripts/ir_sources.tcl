@@ -1,7 +1,8 @@
 # Feed points of the static IR analysis, written as a [power] table for the sign-off
 # configuration. The slice is fed where the top's M8 straps cross its M5 straps: VDD on
 # the slice's centre line and every M8 pitch from it, VSS halfway between. The top is fed
-# at its bumps, one per rail every 50 um along each M9 strap.
+# at its bumps, one per rail every 50 um, each a 16 um pad fed at five points along every
+# M9 strap under it.
 foreach name {IR_LAYOUT IR_LEVEL IR_OUT} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "ir_sources: $name is not set"
@@ -34,12 +35,15 @@ switch $::env(IR_LEVEL) {
     set centre [expr { ([$die yMin] + [$die yMax]) / 2 }]
     set first(VDD) $centre
     set first(VSS) [expr { $centre + $pitch / 2 }]
+    set pad_points {0}
   }
   top {
     set layer M9
     set pitch [ord::microns_to_dbu 50]
     set first(VDD) [ord::microns_to_dbu 25]
     set first(VSS) [ord::microns_to_dbu 25]
+    # a bump is a 16 um pad over its rail's straps
+    set pad_points {-6 -3 0 3 6}
   }
   default {
     error "ir_sources: IR_LEVEL is slice or top"
@@ -62,7 +66,13 @@ foreach net_name {VDD VSS} {
   set points {}
   foreach x $xs {
     foreach y $ys {
-      lappend points [format {["%s", %.3f, %.3f]} $layer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      foreach offset $pad_points {
+        set pad_y [expr { $y + [ord::microns_to_dbu $offset] }]
+        if { $pad_y <= [$die yMin] || $pad_y >= [$die yMax] } {
+          continue
+        }
+        lappend points [format {["%s", %.3f, %.3f]} $layer [ord::dbu_to_microns $x] [ord::dbu_to_microns $pad_y]]
+      }
     }
   }
   puts $out "sources.$net_name = \[\n  [join $points ",\n  "]\n\]"

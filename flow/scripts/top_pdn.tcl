@@ -46,7 +46,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch $m8_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 11.7 -starts_with POWER
+# Each rail's M9 is two straps of 1.9 um under its bumps, 7 um apart, since the deck
+# allows M9 no wider than 2 um. With one 1.6 um strap, the top of commit 2af1cf2 dropped
+# 22 mV (3.1%) at its worst standard cell, most of it along M9 between a bump and the
+# rows. A third strap between the two was left out by pdngen without a message.
+foreach shift {-3.5 3.5} {
+  add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 23.1 -pitch 50.0 \
+    -offset [expr { 11.55 + $shift }] -starts_with POWER
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # default via arrays above M5 break the cut spacing rules of the deck
