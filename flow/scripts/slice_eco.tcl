@@ -30,6 +30,121 @@ eco_extract 5_eco_before
 set_case_analysis 0 [get_ports scan_en]
 eco_report "before, extracted parasitics, functional mode"
 
+# Clock sinks behind an SRAM column
+# The tree builder clusters sinks by distance alone, so a register can hang on a leaf
+# buffer across an SRAM column, and its clock wire then runs round the column's end
+# (u_engine/batch_open in the slice of commit 309e1e2, 93.7 um round the south end and
+# 281.6 ps of slew at TT). Such a sink moves to the nearest leaf net of the same branch
+# whose buffer it reaches without crossing a macro. The routes are estimated as the two
+# L-shapes between the pins.
+set sink_block [ord::get_db_block]
+set sink_macro_boxes {}
+foreach inst [$sink_block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend sink_macro_boxes [$inst getBBox]
+  }
+}
+
+proc sink_segment_blocked { boxes x1 y1 x2 y2 } {
+  foreach box $boxes {
+    if { max($x1, $x2) > [$box xMin] && min($x1, $x2) < [$box xMax]
+         && max($y1, $y2) > [$box yMin] && min($y1, $y2) < [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc sink_path_blocked { boxes x1 y1 x2 y2 } {
+  set across_first [expr { [sink_segment_blocked $boxes $x1 $y1 $x2 $y1] || [sink_segment_blocked $boxes $x2 $y1 $x2 $y2] }]
+  set up_first [expr { [sink_segment_blocked $boxes $x1 $y1 $x1 $y2] || [sink_segment_blocked $boxes $x1 $y2 $x2 $y2] }]
+  return [expr { $across_first && $up_first }]
+}
+
+proc sink_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the net above a chain of clock buffers, at a clock gate or the port
+proc sink_branch { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver [sink_driver $net]
+    if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# leaf nets: clock nets driven by a tree buffer with register clock pins on them
+set sink_leaves {}
+foreach net [$sink_block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [sink_driver $net]
+  if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+       || [string match sram_clock_buffer* [[$driver getInst] getName]] } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![[$inst getMaster] isBlock]
+         && [[$iterm getMTerm] getName] eq "CLK" && ![string match BUF* [[$inst getMaster] getName]] } {
+      lappend sinks $iterm
+    }
+  }
+  if { [llength $sinks] } {
+    lassign [$driver getAvgXY] found x y
+    dict set sink_leaves [$net getName] [list $net [sink_branch $net] $x $y $sinks]
+  }
+}
+
+set sink_moves 0
+dict for {name leaf} $sink_leaves {
+  lassign $leaf net branch driver_x driver_y sinks
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    if { ![sink_path_blocked $sink_macro_boxes $driver_x $driver_y $x $y] } {
+      continue
+    }
+    set best ""
+    set best_distance 0
+    dict for {other_name other} $sink_leaves {
+      lassign $other other_net other_branch other_x other_y
+      if { $other_name eq $name || $other_branch ne $branch } {
+        continue
+      }
+      if { [sink_path_blocked $sink_macro_boxes $other_x $other_y $x $y] } {
+        continue
+      }
+      set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $other_net
+        set best_distance $distance
+      }
+    }
+    set inst_name [[$iterm getInst] getName]
+    if { $best eq "" } {
+      puts "slice_clock_sinks: $inst_name on $name stays, no leaf of its branch within reach"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr sink_moves
+    puts [format "slice_clock_sinks: %s from %s to %s, %.1f um from its buffer" \
+      $inst_name $name [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}
+puts "slice_clock_sinks: $sink_moves sinks moved"
+
 # cells as routed
 array set routed_master {}
 foreach inst [$block getInsts] {
