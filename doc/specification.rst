@@ -225,6 +225,9 @@ before it, so the shift data is inverted at every stage, and each chain reaches 
 ``scan_out`` pin through a buffer. The top joins the chains of each row of slices in series and
 adds its own chains, 16 in all, with the ``apb_pclk`` flops on chains of their own. Clock
 gates are ``ICGx1`` cells behind ``shp_clock_gate``, with the test enable on ``scan_en``.
+A gate sees ``clk`` a subtree ahead of its registers, so no port's input reaches a gate's
+enable. The egress beat register's gate opens for every offered beat, and the register
+keeps a held beat by its own enable on ``tready``.
 
 ============ ====================================== ==========================================
 Chains       Path                                   Flops
@@ -327,7 +330,10 @@ The grid is M1 and M2 rails with M5 straps in the slice; the M5 straps are the s
 power pins and cross the SRAMs' M4 supply pins. The top adds a mesh of M8 and M9 straps
 from bumps at a 50 um pitch for each rail, joined to the slices' M5 straps by stacked
 vias. The M8 straps over each row of slices are symmetric about the row's centre line, so
-that R0 and MX instances have the same feed points.
+that R0 and MX instances have the same feed points. Each rail's M9 is a pair of 1.9 um
+straps, 7 um apart, under its column of bumps, since the kit allows M9 no wider than 2 um.
+A bump is taken as a 16 um pad over both straps of its rail, and the top's analysis feeds
+it at five points along each strap under the pad.
 
 Static IR drop is limited to 3% of the supply per rail, taking 3.0 mW for each 256x128
 SRAM and 1.2 mW for each 64x64 SRAM. The drops of the two levels add, so the limit is
