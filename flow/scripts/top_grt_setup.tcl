@@ -2,6 +2,16 @@
 # and the hold repair here made no progress for 15 minutes after 330 iterations (836
 # endpoints, -42.6 ps at the start, -20.0 ps when it was stopped).
 rename repair_timing_helper flow_repair_timing_helper
+rename repair_design_helper flow_repair_design_helper
+
+# Slew is repaired with scan_en free, since a constant net gets no slew in the analysis,
+# and sign-off read its SE pins and clock gates up to 0.35 ns at TT (limit 0.32).
+proc repair_design_helper { } {
+  unset_case_analysis [get_ports scan_en]
+  flow_repair_design_helper
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 proc repair_timing_helper { args } {
   flow_repair_timing_helper -setup {*}$args
   port_hold_repair
