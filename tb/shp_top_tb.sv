@@ -10,8 +10,9 @@ module shp_top_tb #(
   localparam int APB_TIMEOUT = 3000;
   localparam realtime APB_SKEW = 1.0;
 
-  // one-row latency of a slice, interface specification, section Slice interface
+  // one-row latency and fill spacing of a slice, interface specification, section Slice interface
   localparam int SLICE_CLOSE_LATENCY = 83;
+  localparam int SLICE_FILL_SPACING = 291;
 
   localparam real FULL_RATE = NUM_SLICES * 256.0 / 296.0;
   localparam real RATE_GOAL = FULL_RATE < 6.9 ? FULL_RATE : 6.9;
@@ -1117,6 +1118,7 @@ module shp_top_tb #(
     endtask
 
     task automatic test_stream_end();
+      int interval;
       ready_mode = READY_RANDOM;
       ready_pct = 75;
       configure(stim_rand(), 256, CTRL_ALL);
@@ -1184,6 +1186,21 @@ module shp_top_tb #(
       reg_write(REG_CTRL, CTRL_ALL);
       push_rows(0, 8, 1'b1, KEEP_FULL);
       wait_drain();
+
+      // two streams of one row a slice, back to back
+      // Each slice holds its second fill until 291 cycles after its first, and both one-row
+      // batches take the same path out, so their last rows leave at least that far apart.
+      ready_mode = READY_HIGH;
+      clear_batch_records();
+      for (int k = 0; k < 2; k++) push_stream(4, NUM_SLICES - 4, KEEP_FULL);
+      wait_drain();
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (batch_index[s] != 2) fail($sformatf("slice %0d sent %0d batches of one row, expected 2", s, batch_index[s]));
+        interval = batch_end_cycle[s*MAX_BATCHES + 1] - batch_end_cycle[s*MAX_BATCHES];
+        if (interval < SLICE_FILL_SPACING)
+          fail($sformatf("slice %0d: one-row batches left %0d cycles apart, at least %0d expected", s, interval,
+                         SLICE_FILL_SPACING));
+      end
       check_counters();
     endtask
 
