@@ -533,6 +533,28 @@ module shp_slice_tb;
         push_close();
       end
       wait_idle();
+
+      // tiny batches behind a stalled drain whose last two runs are one row each
+      // The run before the last sits on histogram word 55 or 56, so the scan of the next
+      // batch on that buffer waits at word 56 until the drain's search ends, and the scatter
+      // of that batch then finishes its staging reads while the scan still reads.
+      for (int round = 0; round < 2; round++) begin
+        wait_idle();
+        keys[0] = find_key(stim_range(0, 100));
+        keys[1] = find_key(stim_range(223, 226));
+        keys[2] = find_key(stim_range(250, 255));
+        stall_after = 5;
+        stall_length = 1500;
+        for (int i = 0; i < BATCH_ROWS - 2; i++) push_row(keys[0]);
+        push_row(keys[1]);
+        push_row(keys[2]);
+        for (int k = 0; k < 3; k++) begin
+          push_rows(stim_range(1, 2));
+          push_close();
+        end
+        push_rows(BATCH_ROWS);
+      end
+      wait_idle();
       stall_length = 400;
     endtask
 
