@@ -80,3 +80,4 @@ Records
 * Top GDS, first sign-off run of the top and flat timing: ``2026-12-24-top-signoff.rst``
 * Gate-level simulation from random and all-ones starts, and the preset reset register: ``2026-12-24-gatesim-starts.rst``
 * Top built again on the routed slice's views: ``2026-12-24-top-rebuild.rst``
+* Surviving mutants and the tests added for them: ``2026-12-25-mutant-survivors.rst``
