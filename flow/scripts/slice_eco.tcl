@@ -26,10 +26,6 @@ proc eco_report { label } {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-eco_extract 5_eco_before
-set_case_analysis 0 [get_ports scan_en]
-eco_report "before, extracted parasitics, functional mode"
-
 # Clock sinks behind an SRAM column
 # The tree builder clusters sinks by distance alone, so a register can hang on a leaf
 # buffer across an SRAM column, and its clock wire then runs round the column's end
@@ -108,6 +104,7 @@ foreach net [$sink_block getNets] {
 }
 
 set sink_moves 0
+set sink_touched {}
 dict for {name leaf} $sink_leaves {
   lassign $leaf net branch driver_x driver_y sinks
   foreach iterm $sinks {
@@ -138,12 +135,28 @@ dict for {name leaf} $sink_leaves {
     }
     $iterm disconnect
     $iterm connect $best
+    dict set sink_touched [$net getName] $net
+    dict set sink_touched [$best getName] $best
     incr sink_moves
     puts [format "slice_clock_sinks: %s from %s to %s, %.1f um from its buffer" \
       $inst_name $name [$best getName] [ord::dbu_to_microns $best_distance]]
   }
 }
-puts "slice_clock_sinks: $sink_moves sinks moved"
+# The wires of the nets whose sinks changed go, so that these nets are estimated from
+# placement ahead of the new route rather than read from an extraction that misses pins
+# (EST-0104 in repair_design otherwise).
+dict for {name net} $sink_touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "slice_clock_sinks: $sink_moves sinks moved, [dict size $sink_touched] leaf nets to route again"
+
+eco_extract 5_eco_before
+set_case_analysis 0 [get_ports scan_en]
+eco_report "before, extracted parasitics, functional mode"
+
 
 # cells as routed
 array set routed_master {}
