@@ -225,9 +225,9 @@ before it, so the shift data is inverted at every stage, and each chain reaches 
 ``scan_out`` pin through a buffer. The top joins the chains of each row of slices in series and
 adds its own chains, 16 in all, with the ``apb_pclk`` flops on chains of their own. Clock
 gates are ``ICGx1`` cells behind ``shp_clock_gate``, with the test enable on ``scan_en``.
-A gate sees ``clk`` a subtree ahead of its registers, so no port's input reaches a gate's
-enable. The egress beat register's gate opens for every offered beat, and the register
-keeps a held beat by its own enable on ``tready``.
+The top's tree puts the delay that all registers behind a gate share in front of the
+gate, so that a gate sees ``clk`` only its own subtree ahead of its registers. The egress
+gates take ``tready`` into their enables.
 
 ============ ====================================== ==========================================
 Chains       Path                                   Flops

@@ -68,31 +68,23 @@ module shp_egress #(
       assign lane_ready[s] = ready;
 
       // beat register
-      // The gate opens on a beat to load, whatever the port's tready, and the register
-      // keeps its beat by its own enable while the beat is held. tready then reaches
-      // data pins, which are clocked a subtree later than the gate, and not the gate's
-      // enable.
       shp_clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (skid_valid || lane_valid[s]),
+        .enable      (beat_move[Port] && (skid_valid || lane_valid[s])),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
       );
 
       always_ff @(posedge out_clk) begin
-        if (beat_move[Port]) begin
-          out_register <= skid_valid ? skid_data : lane_data[s];
-        end
+        out_register <= skid_valid ? skid_data : lane_data[s];
       end
 
       assign out_data[s] = out_register;
 
       // skid register
-      // It is read only while skid_valid is set, and it loads only while that is clear,
-      // so it may take every offered row; the beat's tready stays off the gate's enable.
       shp_clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (!skid_valid && lane_valid[s]),
+        .enable      (!skid_valid && !beat_move[Port] && lane_valid[s]),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
       );

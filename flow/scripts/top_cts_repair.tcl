@@ -9,8 +9,6 @@ estimate_parasitics -placement
 # The tree is evened out and balanced against the slices before the SDC is read,
 # since a reference pin, once set, can be neither moved nor taken back.
 source /opt/signoff/sdc.tcl
-source $::env(TOP_SCRIPTS_DIR)/top_clock_leaves.tcl
-estimate_parasitics -placement
 source $::env(TOP_SCRIPTS_DIR)/top_clock_skew.tcl
 if { [llength $::top_slice_clock_pins] } {
   source $::env(TOP_SCRIPTS_DIR)/top_clock_balance.tcl
