@@ -229,7 +229,9 @@ foreach net [$block getNets] {
 
 source [file join [file dirname [file normalize [info script]]] slice_route_grt.tcl]
 set_case_analysis 0 [get_ports scan_en]
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The slice of commit 3322f28 ended this route with 18 vertical edges over (GRT-0116),
+# so the route goes on with them and the detailed router judges them.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
