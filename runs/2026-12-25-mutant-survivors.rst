@@ -3,7 +3,8 @@ Surviving mutants
 
 Runs: ``signoff run signoff/shp_slice.toml --only mutants -j 4`` and the same for
 ``shp_top``, on the benches of commits 07c663d and f4618e1 over the RTL of commit 331ea77
-(the preset reset register and the egress gates without ``tready``).
+(the preset reset register and the egress gates without ``tready``), and again in ``make
+test`` on commit 3322f28, whose egress is back as before. Both gave the survivors below.
 
 Result
 ------
