@@ -185,10 +185,36 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # afterwards with the same lists.
 set macros [get_cells * -filter "ref_name =~ fake*"]
 set inside [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction == input"]]
+# Taking the exception back also takes the constraint file's own hold exceptions that it
+# overlaps (rst_n into the reset register's SETN in the slice of commit 3322f28), so those
+# are applied again from a copy written before, and the two copies must then agree.
+proc sdc_exceptions { file_name } {
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  regsub -all {\\\n\s*} $text " " text
+  set commands {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(set_false_path|set_multicycle_path|set_max_delay|set_min_delay)\M} $line] } {
+      lappend commands $line
+    }
+  }
+  return $commands
+}
+set exceptions_before $::env(RESULTS_DIR)/5_eco_exceptions_before.sdc
+set exceptions_after $::env(RESULTS_DIR)/5_eco_exceptions_after.sdc
+write_sdc -no_timestamp $exceptions_before
 set_false_path -hold -to $inside
 puts [format "slice_eco: worst output hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 repair_timing -hold -hold_margin [expr { $::env(HOLD_SLACK_MARGIN) + 15 }]
 unset_path_exceptions -hold -to $inside
+foreach command [sdc_exceptions $exceptions_before] {
+  eval $command
+}
+write_sdc -no_timestamp $exceptions_after
+if { [lsort [sdc_exceptions $exceptions_before]] ne [lsort [sdc_exceptions $exceptions_after]] } {
+  error "slice_eco: the exceptions after the output hold repair differ from those before it"
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells move in legalization.
