@@ -37,16 +37,12 @@ set_output_delay {*}$outside -min $budget_scan_min [get_ports scan_out[*]]
 # functional ports
 # They carry no shift data, but their registers are still clocked, so they keep the
 # same 40% and their hold budgets.
-set_input_delay {*}$outside -max $shift_max [get_ports {in_valid in_close in_row[*] out_ready cfg_*}]
-set_input_delay {*}$outside -min $budget_input_min [get_ports {in_valid in_close in_row[*] out_ready cfg_*}]
+set_input_delay {*}$outside -max $shift_max [get_ports {rst_n in_valid in_close in_row[*] out_ready cfg_*}]
+set_input_delay {*}$outside -min $budget_input_min [get_ports {rst_n in_valid in_close in_row[*] out_ready cfg_*}]
 set_output_delay {*}$outside -max $shift_max [get_ports {in_ready out_valid out_row[*] out_dest[*] out_run_start out_batch_end stat_*}]
 set_output_delay {*}$outside -min $budget_output_min [get_ports {in_ready out_valid out_row[*] out_dest[*] out_run_start out_batch_end stat_*}]
 
 # reset register, as in the functional mode
-# rst_n keeps its functional budget, since its path into SETN is bounded by one core
-# period in both modes. At 40% of the shift period it missed that bound by 3.4 ns.
-set_input_delay {*}$outside -max $budget_input_max [get_ports rst_n]
-set_input_delay {*}$outside -min $budget_input_min [get_ports rst_n]
 set reset_set_pin [get_pins u_reset_stage/u_flop/SETN]
 
 # rst_n into the preset, asynchronous, no removal check
