@@ -17,19 +17,18 @@ ingress at the west end and the egress at the east end (`make top-picture`, comm
 RTL in `doc/images/slice_routed.png` (`make slice-picture-routed`, commit 309e1e2), and
 the routed top in `doc/images/top_routed.png` (`make top-picture-routed`, commit 2af1cf2).
 
-The design is not signed off. Both levels are routed and have a GDS, and each has a
-full sign-off run that ends SIGNOFF OPEN or FAIL, every miss being listed with its figure
-in `signoff/pending`. The slice of the frozen RTL (section RTL freeze) passes 23 checks,
-drc, lvs and routing among them, and misses setup by 149.8 ps on the hash lanes'
-multiply, output hold by 9.1 ps, clock slew, static IR (3.84%) and data slew (runs
-record Slice of the frozen RTL to GDS and its sign-off run). The top, built again on the
-routed slice's views, routes clean and passes drc, lvs and the slice LEF comparison, and
-misses setup by 140.9 ps at the egress clock gates, hold by 62.5 ps at the ring input,
-port skew, clock slew and 9.7% of static IR drop (runs record Top built again on the
-routed slice's views). Gate-level simulation fails at both levels from non-zero start
-states, because the slice's reset register has no reset (runs record Gate-level
-simulation from random and all-ones starts). The SRAM figures are estimates, because the
-platform's macros have a typical view only.
+The design is not signed off. Both levels have been routed to GDS with full sign-off runs,
+and every miss of the latest runs stands with its figure in `signoff/pending`. The slice
+was built again from synthesis after the preset reset register (runs record Both levels
+built again with the preset reset register). Its sign-off run ends SIGNOFF OPEN with 24
+checks passed, gate-level simulation and clock slew among them, and misses setup by
+383.9 ps on the scan's paths into the SRAMs (hold buffers of the clock tree stage), hold
+by 18.0 ps on scan paths, output hold by 6.1 ps, recovery of `rst_n` in the shift mode,
+port register skew, data slew and static IR (1.85%). The slice's scan shift simulation
+fails on chain 0 of the new layout. The top's latest sign-off run is of the top of commit
+2af1cf2 on the slice before that change (runs record Top built again on the routed
+slice's views), and the top is being built again on the new slice. The SRAM figures are
+estimates, because the platform's macros have a typical view only.
 
 ## Targets and results
 
@@ -51,13 +50,13 @@ placed slice's abstract.
 | Top outline | 2:1 | 594.56 x 297.28 um, 2.000:1 | `make top-floorplan`, commit 85f977c |
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
-| Slice scan chains | four, stitched by location | 984 flops each, shift simulation passes | `make slice-scan-shift` on the routed slice, commit 2af1cf2 |
+| Slice scan chains | four, stitched by location | 983 and three of 984 flops; the shift simulation fails on chain 0 (97 bits differ), cause not traced | `scripts/scan_shift.sh` on the routed slice of the preset reset register (runs record Both levels built again with the preset reset register) |
 | Top scan chains | 16, chains 0 to 7 through the rows of slices | eight of 2,952 flops through three slices each, and 1,274, six of 1,273 and 84 flops of the top, so all 32,612 scan flops are on a chain, and the shift simulation passes | `make top-scan-shift` on the routed top of commit 2af1cf2 with the routed slice |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
 | Top setup and hold, extracted | not negative | -114.9 ps setup at SS, -85.3 ps hold, on the routed slice's views | `make top-final`, commit 2af1cf2 |
-| Slice sign-off setup and hold | not negative | -149.8 ps setup (38 endpoints on the hash lanes' multiply), hold met, -9.1 ps output hold at FF | `signoff run signoff/shp_slice.toml`, frozen RTL's routed slice, commit 309e1e2, SIGNOFF OPEN |
-| Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 281.6 ps slew at TT on 8 pins, 79.5 ps skew on 2 of 326 port registers | same run |
-| Slice static IR drop | at most 1.0% | 3.84% VDD, 2.89% VSS at 69.9 mW | same run |
+| Slice sign-off setup and hold | not negative | -383.9 ps setup at SS (225 endpoints, scan into the SRAMs), -18.0 ps hold at FF (scan paths), -6.1 ps output hold at FF, -3.43 ns recovery of `rst_n` in shift | `signoff run signoff/shp_slice.toml`, slice of the preset reset register (commit b0694bc), SIGNOFF OPEN, 24 passed |
+| Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 37.5 ps slew at TT, 117.5 ps skew at SS on 50 of 324 port registers | same run |
+| Slice static IR drop | at most 1.0% | 1.85% VDD, 1.89% VSS at 70.1 mW, fed at the M8 crossings of both M5 strap sets | same run |
 | Slice DRC, LVS, routing | clean | pass (drc on 44 of 216 windows, LVS by tracing, no device extraction on ASAP7) | same run |
 | Top sign-off setup and hold | not negative | -140.9 ps setup at SS (m0_axis_tready into the egress clock gates), -62.5 ps hold at SS (ring_in into the first station) | `signoff run signoff/shp_top.toml`, top of 2af1cf2 on the routed slice's views, SIGNOFF FAIL on stale pending rows only |
 | Top static IR drop | at most 2% | 9.71% VDD, 10.37% VSS at 451.2 mW | same run |
@@ -80,10 +79,12 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 
 One change has followed. Sign-off's gate-level simulation failed from the all-ones and
 random starts, because the slice's reset register and the top's column stages had no
-reset of their own; both are now preset flops behind `shp_reset_stage` (519d265, runs
-record Gate-level simulation from random and all-ones starts). The layouts and sign-off
-runs in the table above are of the RTL before it, and both levels need building again
-from synthesis.
+reset of their own; both are now preset flops behind `shp_reset_stage` (519d265, merged
+in e9143e3, runs record Gate-level simulation from random and all-ones starts). The
+slice's layout and sign-off run in the table are of that RTL, and its gate-level
+simulation now passes. A second change, egress registers that hold by their own enable
+(331ea77), was taken back after a trial build (3322f28, runs record Both levels built
+again with the preset reset register).
 
 The slice outline follows from a utilization of 54% of standard cells and macros over the
 core at the first synthesis, and the top's from the slices, the 44 um spine and the
@@ -138,8 +139,8 @@ slice-scan-shift` shifts random data through every chain of the routed slice's
 `6_final.odb` in a gate-level simulation.
 `make slice-grt`, `make slice-route` and `make slice-final` carry the slice through
 global route, detailed routing and GDS, with `make slice-eco` between the last two
-(`flow/scripts/slice_eco.tcl`, a repair on extracted parasitics followed by a new
-detailed route), and `make slice-views` writes its LEF and its
+(`flow/scripts/slice_eco.tcl`, which moves registers off leaf buffers across an SRAM
+column, repairs on extracted parasitics and routes the slice again), and `make slice-views` writes its LEF and its
 Liberty for each corner, in a session a corner, for the top's sign-off. `make
 ir-sources` writes the IR feed points of both levels into `signoff/`. `make signoff`
 builds both levels to GDS from a clean checkout and runs both sign-off runs and the
@@ -147,6 +148,8 @@ project's own checks. It has not been run end to end yet.
 
 `make top-cts` stitches the top's own chains (`flow/scripts/top_scan_chains.tcl`) and
 builds its clock tree, balanced against the slices' clock latency from their views.
+`make top-grt` repairs setup, then hold from the input ports alone
+(`flow/scripts/top_grt_setup.tcl`).
 `make top-grt`, `make top-route` and `make top-final` carry the top to `6_final.odb`,
 and `make top-gds` merges the slice's GDS, which it needs from the routed slice.
 `make top-scan-shift` shifts random data through all 16 chains of `6_final.odb` and its
