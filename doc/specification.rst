@@ -57,20 +57,20 @@ Slice
 Units
 ~~~~~
 
-================== =========================================================================
-Unit               Job
-================== =========================================================================
-``shp_link_in``    input register and skid buffer of the link, fill address, fill spacing
-``shp_hash_lane``  MurmurHash3 x86_32 of the key, one constant multiply per stage
-``shp_reduce``     destination = (hash x ``cfg_dest_count``) >> 32, one stage
-``shp_count``      histogram read-modify-write with written flags and forwarding
-``shp_scan``       exclusive prefix sums of a histogram into the offset table and the map
-``shp_scatter``    staging read, second hash lane, offset read-modify-write, output write
-``shp_drain``      run search in the map, end offsets, output read, lane registers
+==================== =========================================================================
+Unit                 Job
+==================== =========================================================================
+``shp_link_in``      input register and skid buffer of the link, fill address, fill spacing
+``shp_hash_lane``    MurmurHash3 x86_32 of the key, one constant multiply per stage
+``shp_reduce``       destination = (hash x ``cfg_dest_count``) >> 32, one stage
+``shp_count``        histogram read-modify-write with written flags and forwarding
+``shp_scan``         exclusive prefix sums of a histogram into the offset table and the map
+``shp_scatter``      staging read, second hash lane, offset read-modify-write, output write
+``shp_drain``        run search in the map, end offsets, output read, lane registers
 ``shp_batch_engine`` buffer ownership, the batch schedule and its interlocks
-wrappers           ``shp_sram_sp_256x128``, ``shp_sram_tp_64x64``, ``shp_clock_gate``,
-                   ``shp_reset_stage``
-================== =========================================================================
+wrappers             ``shp_sram_sp_256x128``, ``shp_sram_tp_64x64``, ``shp_clock_gate``,
+                     ``shp_reset_stage``
+==================== =========================================================================
 
 Two hash lanes are used: one for counting while a batch fills, and one for the scatter,
 which recomputes each row's destination from the staging buffer while the counting lane
@@ -161,18 +161,18 @@ the lane registers absorbs the SRAM's read latency.
 Top
 ---
 
-================== =========================================================================
-Unit               Job
-================== =========================================================================
-``shp_ingress``    two port registers with registered ``tready``, at the west edge
-``shp_dealer``     packs the kept rows, deals them round-robin, sends the closes
+==================== =========================================================================
+Unit                 Job
+==================== =========================================================================
+``shp_ingress``      two port registers with registered ``tready``, at the west edge
+``shp_dealer``       packs the kept rows, deals them round-robin, sends the closes
 ``shp_link_station`` one register stage with registered ready on each link and lane
-``shp_egress``     collects the lanes into beats for ``m0`` and ``m1``, at the east edge
-``shp_ring``       the two ring stations, one group of bits under each column
-``shp_apb``        APB4 slave in the ``apb_pclk`` domain
-``shp_core_regs``  configuration registers and counters in the core domain
-``shp_reset``      reset synchronizers and the core reset pipeline to the slices
-================== =========================================================================
+``shp_egress``       collects the lanes into beats for ``m0`` and ``m1``, at the east edge
+``shp_ring``         the two ring stations, one group of bits under each column
+``shp_apb``          APB4 slave in the ``apb_pclk`` domain
+``shp_core_regs``    configuration registers and counters in the core domain
+``shp_reset``        reset synchronizers and the core reset pipeline to the slices
+==================== =========================================================================
 
 A row accepted at edge *k* is in the port register after edge *k*, in the dealer register
 after *k* + 1, in the link station after *k* + 2 and in the slice's input register after

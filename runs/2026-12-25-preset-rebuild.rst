@@ -27,7 +27,75 @@ The ECO stage gained three steps:
 * Slew is repaired with a 30% margin, and the outputs get 15 ps more hold margin than the
   rest, with every other hold path set false for that repair alone.
 * The global route of the ECO goes on with congestion. It ended with 18 vertical edges
-  over (GRT-0116) and stopped the first ECO run.
+  over (GRT-0116), all at the mouth of the channel at x = 77 to 92 um, y = 60 um, and
+  stopped the first ECO run. The detailed router then took 33 passes to reach 0
+  violations (21 for passes 11 to 20, 5 for 24 to 31), about 80 minutes.
+
+The ECO's repair added 80 buffers for slew, 53 for setup and 141 for hold, 1,357 cells new
+or resized in all. Its setup repair could not mend the hold buffer chains (RSZ-0062), and
+its hold repair stopped short of the setup margin (RSZ-0064):
+
+================================ ============ ============ ============
+Routed slice, extracted, func    setup (ps)   TNS (ps)     hold (ps)
+================================ ============ ============ ============
+before the ECO                   -483.0       -17,044      -14.6
+after the ECO                    -383.9       -17,958      -75.1
+================================ ============ ============ ============
+
+The hold figure after the ECO is the removal check of ``rst_n`` into the reset register,
+which the stage's own report timed because its written constraints had lost the false
+path (see below); sign-off, which reads the project's constraints, has no such miss.
+
+Slice sign-off
+--------------
+
+``signoff run signoff/shp_slice.toml -j 8 --record`` on the layout above, with the pending
+rows of this run::
+
+    SIGNOFF OPEN shp_slice (not signed off): 24 passed; open: ir, slack, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================== ======================== ==========================
+Item                            slice of 309e1e2         this slice
+=============================== ======================== ==========================
+setup, func SS                  -149.8 ps, 38 endpoints  -383.9 ps, 225 endpoints
+hold, FF                        met                      -18.0 ps, 10 endpoints (SI)
+output hold, FF                 -9.1 ps, 53 outputs      -6.1 ps, 32 outputs
+recovery, shift                 (no preset)              -3.43 ns, rst_n into SETN
+clock slew, TT                  281.6 ps, 8 pins         37.5 ps, passes
+port register skew, SS          79.5 ps, 2 registers     117.5 ps, 50 registers
+data slew, SS                   102 pins                 197 pins
+static IR, VDD and VSS          3.84% and 2.89%          1.85% and 1.89%
+gate-level simulation           16 of 32 fail            all pass
+power                           69.9 mW                  70.1 mW
+=============================== ======================== ==========================
+
+The IR feed points now include the M8 crossings of the slice's second set of M5 straps,
+which the committed feed points had left out since that set was added (0a0653c). In the
+shift mode the locked budget puts ``rst_n`` at 40% of the 10 ns period, against the one
+core period that bounds it into the reset register's preset; a change of the shift
+constraints to the functional budget failed sign-off's sdc check and was taken back.
+
+The slice's scan shift simulation (``scripts/scan_shift.sh`` on ``6_final.odb``) fails on
+chain 0, whose 983 flops now leave out the reset register: 97 of its 202 checked bits
+differ, in cycles 987 to 1003 and on. Chains 1 to 3 pass. The cause is not traced. The
+shift paths miss hold at FF in sign-off, which may show in the simulation with the cells'
+delays.
+
+Faults found in the flow
+------------------------
+
+A hold repair held to one group of paths sets every other path false for hold and takes
+that back afterwards. Taking it back also removed the constraint file's own false path
+from ``rst_n`` into the reset register, so the ECO wrote ``5_route.sdc`` without it. Both
+repairs (the slice ECO's output hold and the top's port hold) now apply the constraint
+file's exceptions again from a copy written before the repair, and stop if the two copies
+differ. A session on the slice's clock tree database showed the false path restored. The
+slice of this record was built before that change, and so was its ``5_route.sdc``.
+
+Running ``make slice-scan-shift`` after the shift constraints had changed started the
+slice's synthesis again. It was stopped before it wrote anything but the canonical RTL,
+and the slice's results were copied aside first.
 
 Top trial
 ---------

@@ -61,6 +61,13 @@ e7778a8    slice    frozen RTL                   detailed route                 
 2af1cf2    flat     sign-off runs of both levels flat in sta     -149.8   -9,706     -151.1                 ring_in hold, FF -80.0
 dee1a83    slice    preset reset register        global place    -2.0     -2.9       -4.9
 dee1a83    slice    preset reset register        detailed place  +2.7     0          -4.7                      57.9% placed, 3,935 scan flops
+51399c7+   slice    preset reset register        clock tree      -90.7    -433.2     -52.3                  6,251 hold buffers
+51399c7+   slice    preset reset register        detailed route                                       0     about 21 min
+3322f28+   slice    preset reset register        ECO, extracted  -483.0   -17,044                           before the repair
+3322f28+   slice    preset reset register        ECO, extracted  -383.9   -17,958            18       0     33 passes, 1,357 cells
+b0694bc    slice    preset reset register        sign-off        -383.9   -17,960    -18.0            pass  OPEN, 70.1 mW
+331ea77+   top      trial on 309e1e2 views       clock tree      -171.0   -193,003   -6.0                   stopped, egress enables
+331ea77+   top      trial, no leaf moves         clock tree      -170.3   -195,931   -6.0                   stopped
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -81,3 +88,4 @@ Records
 * Gate-level simulation from random and all-ones starts, and the preset reset register: ``2026-12-24-gatesim-starts.rst``
 * Top built again on the routed slice's views: ``2026-12-24-top-rebuild.rst``
 * Surviving mutants and the tests added for them: ``2026-12-25-mutant-survivors.rst``
+* Both levels built again with the preset reset register: ``2026-12-25-preset-rebuild.rst``
