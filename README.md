@@ -65,7 +65,7 @@ placed slice's abstract.
 | Flat timing, both levels extracted | not negative | -149.8 ps setup at SS (inside the slice), -151.1 ps hold at SS and -80.0 ps at FF (ring_in into the first station) | `make flat-timing` on the sign-off runs of commits 309e1e2 (slice) and 2af1cf2 (top) |
 | Slice port slack, flat against alone | at most 20 ps worse | 607 of 2,600 comparisons over, worst -223.9 ps (hold of out_dest[2] at u_slice_3) | `make port-slack` on the sign-off runs of commits 309e1e2 and 47ae417, the top before its rebuild |
 | Top routing | clean | 0 violations after 12 passes of the detailed router | `make top-route`, commit 2af1cf2 |
-| SLVT share | at most 35% | 20.6% in the slice, 7.7% in the top, of placed cells without taps | `scripts/check_vt_share.tcl` on `make slice-place` (3feddc5) and `make top-place` (85f977c) |
+| SLVT share | at most 35% | 20.6% in the slice, 7.7% in the top, of placed cells without taps; 20.8% in the routed slice of the preset reset register | `scripts/check_vt_share.tcl` on `make slice-place` (3feddc5), `make top-place` (85f977c) and the routed slice's `6_final.odb` (b0694bc) |
 
 The run table and the records of the runs are in `runs/`.
 
