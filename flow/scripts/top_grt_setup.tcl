@@ -32,14 +32,19 @@ proc sdc_exceptions { file_name } {
   return $commands
 }
 
-# Hold from the input ports is repaired here alone. The ring stations see clk about
+# Hold from ring_in is repaired here alone. The ring stations see clk about
 # 110 ps after the mean arrival that the ports' minimum delay of zero counts from, and
 # that gap opened only with the clock nets' global-route parasitics (ring_in at -7 ps
 # after the tree, -77 ps here, -62.5 ps at sign-off). Every path launched by a register
-# or a slice is set false for hold during the repair. Taking that exception back also
-# takes the constraint file's own hold exceptions that it overlaps, so those are applied
-# again from a copy written before, and the two copies must then agree.
+# or a slice is set false for hold meanwhile, so that each endpoint's hold slack is that
+# of its paths from the ports. repair_timing took ten iterations a minute and a half on
+# the 520 station inputs, so each endpoint gets delay buffers sized from its slack, in
+# rounds until it meets the margin. Taking the false path back also takes the
+# constraint file's own hold exceptions that it overlaps, so those are applied again
+# from a copy written before, and the two copies must then agree.
 proc port_hold_repair { } {
+  set margin 15.0
+  set step 10.0
   set before $::env(RESULTS_DIR)/5_1_grt_exceptions_before.sdc
   set after $::env(RESULTS_DIR)/5_1_grt_exceptions_after.sdc
   write_sdc -no_timestamp $before
@@ -48,7 +53,50 @@ proc port_hold_repair { } {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   set_false_path -hold -from $starts
   puts [format "top_grt: worst hold from the ports %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  repair_timing -hold -hold_margin 15 -verbose
+
+  set endpoints {}
+  set block [ord::get_db_block]
+  foreach port [get_ports {ring_in[*]}] {
+    set port_net [[$block findBTerm [get_full_name $port]] getNet]
+    set nets [list [get_nets [$port_net getName]]]
+    while { [llength $nets] } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set inst [get_cells -of_objects $pin]
+        if { [string match BUF* [get_property $inst ref_name]] } {
+          lappend nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        } else {
+          lappend endpoints $pin
+        }
+      }
+    }
+  }
+  set buffers 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    estimate_parasitics -global_routing
+    set short 0
+    foreach pin $endpoints {
+      set slack [get_property $pin slack_min]
+      if { $slack >= $margin } {
+        continue
+      }
+      incr short
+      set count [expr { int(ceil(($margin - $slack) / $step)) }]
+      for { set i 0 } { $i < $count } { incr i } {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pin \
+          -buffer_name port_hold -net_name port_hold
+      }
+      incr buffers $count
+    }
+    puts "top_grt: port hold round $round, $short of [llength $endpoints] endpoints short, $buffers buffers"
+    if { $short == 0 } {
+      break
+    }
+  }
+  estimate_parasitics -global_routing
+
   unset_path_exceptions -hold -from $starts
   foreach command [sdc_exceptions $before] {
     eval $command
