@@ -126,3 +126,30 @@ with every path from a register or a slice set false for hold meanwhile. A sessi
 top of 2af1cf2 showed only first-station endpoints of the ring within the repair (worst
 -56.5 ps on placement parasitics) and the full hold picture again afterwards. Slew is
 repaired there with ``scan_en`` free and a margin of 20%.
+
+Top on the new slice
+--------------------
+
+The top was built from synthesis on the views of the routed slice above
+(``TOP_SLICE_ODB`` its ``6_final.odb``), with the egress as before:
+
+=============================== ============ ============ ============================
+Stage                           setup (ps)   TNS (ps)     note
+=============================== ============ ============ ============================
+detailed placement              -0.8         -1.0         72% with the slices
+clock tree                      -162.0       -1,478.6     15,167 hold buffers, slices
+                                                          at 440.4 ps inside
+=============================== ============ ============ ============================
+
+A first start on the views of the slice before its ECO (``5_3_fillcell.odb``, written
+without parasitics) was stopped at the clock tree: its slow view gave the slice a clock
+latency of 220 to 523 ps, which the flow takes for a slice without its tree, so the top
+was balanced against no latency at all.
+
+The port hold repair of the global route stage ran ``repair_timing -hold`` on the 520
+first-station inputs of the ring at ten iterations a minute and a half (-53.5 to
+-37.7 ps in 120 iterations), and the stage was stopped. It now inserts delay buffers
+sized from each endpoint's hold slack, in rounds. On the clock tree database, with
+placement parasitics, 483 endpoints took 1,259 buffers in 37 s and all met the 15 ps
+margin, and the 15 exceptions of the constraints were kept. The stage was started again
+from the clock tree database.
