@@ -139,6 +139,8 @@ Stage                           setup (ps)   TNS (ps)     note
 detailed placement              -0.8         -1.0         72% with the slices
 clock tree                      -162.0       -1,478.6     15,167 hold buffers, slices
                                                           at 440.4 ps inside
+global route                    -175.6       -2,129.3     hold -57.0 ps, 2,419 port
+                                                          hold buffers
 =============================== ============ ============ ============================
 
 A first start on the views of the slice before its ECO (``5_3_fillcell.odb``, written
@@ -152,4 +154,9 @@ first-station inputs of the ring at ten iterations a minute and a half (-53.5 to
 sized from each endpoint's hold slack, in rounds. On the clock tree database, with
 placement parasitics, 483 endpoints took 1,259 buffers in 37 s and all met the 15 ps
 margin, and the 15 exceptions of the constraints were kept. The stage was started again
-from the clock tree database.
+from the clock tree database. There, on global-route parasitics, 486 endpoints took 2,419
+buffers and all met the margin in the second round, but the first round took about 30
+minutes, since each slack read after an insertion updates the timing. Reading every
+slack of a round before inserting is the next step. At global route the slices' port
+registers see clk 50 to 113 ps before the mean of the top's registers (47 to 56 ps after
+the tree), since the top's tree came out later on global-route parasitics.
