@@ -141,6 +141,9 @@ clock tree                      -162.0       -1,478.6     15,167 hold buffers, s
                                                           at 440.4 ps inside
 global route                    -175.6       -2,129.3     hold -57.0 ps, 2,419 port
                                                           hold buffers
+detailed route                                            0 violations, 49 minutes on
+                                                          14 threads
+final, extracted                -181.5       -3,365.8     hold -74.9 ps
 =============================== ============ ============ ============================
 
 A first start on the views of the slice before its ECO (``5_3_fillcell.odb``, written
