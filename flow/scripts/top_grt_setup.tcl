@@ -83,10 +83,12 @@ proc port_hold_repair { } {
       }
       incr short
       set count [expr { int(ceil(($margin - $slack) / $step)) }]
+      # the buffers and their nets take different names, since both get the same number
+      # and a netlist cannot hold a cell and a net of one name
       for { set i 0 } { $i < $count } { incr i } {
         set net [get_full_name [get_nets -of_objects $pin]]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pin \
-          -buffer_name port_hold -net_name port_hold
+          -buffer_name port_hold -net_name port_hold_wire
       }
       incr buffers $count
     }
