@@ -163,3 +163,16 @@ minutes, since each slack read after an insertion updates the timing. Reading ev
 slack of a round before inserting is the next step. At global route the slices' port
 registers see clk 50 to 113 ps before the mean of the top's registers (47 to 56 ps after
 the tree), since the top's tree came out later on global-route parasitics.
+
+The sign-off run of this top could not read its netlist: the port hold buffers and their
+nets had been given the same name stem, and OpenROAD numbers both from one counter, so
+``final.v`` held 2,218 cells and nets of one name::
+
+    ERROR rtl  ... final.v:205613: ERROR: Cannot add cell `\port_hold55162' because a
+    signal with the same name was already created
+    FAIL  parasitics  SS: 2218 of 63940 loaded nets have no or partial parasitics
+
+The rtl, structure, crossings, equiv, power, ir and gate-level checks stopped on it. The
+nets are now named apart (``port_hold_wire``), which starts the top again from global
+route. The run is kept as a diagnosis only, and the top's pending rows stay those of the
+top of commit 2af1cf2.
