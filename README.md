@@ -27,7 +27,10 @@ by 18.0 ps on scan paths, output hold by 6.1 ps, recovery of `rst_n` in the shif
 port register skew, data slew and static IR (1.85%). The slice's scan shift simulation
 fails on chain 0 of the new layout. The top's latest sign-off run is of the top of commit
 2af1cf2 on the slice before that change (runs record Top built again on the routed
-slice's views), and the top is being built again on the new slice. The SRAM figures are
+slice's views). The top was routed again on the new slice (0 violations, -181.5 ps setup
+and -74.9 ps hold extracted in the flow), but its sign-off run could not read the
+netlist, whose port hold buffers and nets shared names; the naming is fixed and the top
+must be built again from global route. The SRAM figures are
 estimates, because the platform's macros have a typical view only.
 
 ## Targets and results
