@@ -176,3 +176,30 @@ The rtl, structure, crossings, equiv, power, ir and gate-level checks stopped on
 nets are now named apart (``port_hold_wire``), which starts the top again from global
 route. The run is kept as a diagnosis only, and the top's pending rows stay those of the
 top of commit 2af1cf2.
+
+What the run could still judge, for the next build (the ring input nets of the port hold
+repair carry no parasitics in it, so their hold is not judged):
+
+=============================== ============================ ============================
+Item                            top of 2af1cf2, sign-off     this top, diagnosis only
+=============================== ============================ ============================
+setup, func SS                  -140.9 ps, 262 endpoints     -188.9 ps, 182 endpoints,
+                                                             m0_axis_tready into the
+                                                             egress gate enables
+hold, func SS                   -62.5 ps, ring_in            -74.9 ps, 639 endpoints,
+                                                             u_slice_0/stat_batch_done
+                                                             into the top
+hold, func FF                   -40.6 ps                     -47.0 ps, 1,705 endpoints,
+                                                             slice outputs into the lane
+                                                             stations
+output hold, SS                 met                          -57.3 ps, scan_out from
+                                                             u_slice_2
+clock slew, TT                  218.2 ps, 142 pins           208.3 ps, 61 pins
+port register skew, SS          93.5 ps, 192 registers       57.6 ps, 32 registers
+data slew, SS                   366 pins                     13 pins
+lvs, routing, grid, macros      pass                         pass
+=============================== ============================ ============================
+
+The new hold misses follow the slices' clock: at SS their port registers see clk about
+104 ps before the mean of the top's registers after routing (47 to 56 ps after the tree),
+while at FF they are within 21 ps. drc had not ended when the session closed.
