@@ -46,5 +46,8 @@ set_output_delay {*}$outside -min $budget_output_min [get_ports {in_ready out_va
 set reset_set_pin [get_pins u_reset_stage/u_flop/SETN]
 
 # rst_n into the preset, asynchronous, no removal check
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to $reset_set_pin
+# The slice's rst_n comes from the top's column reset stage, a register on clk, which
+# runs at the 10 ns shift period in this mode. The bound is therefore one shift period,
+# not the core period of the functional mode.
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from [get_ports rst_n] -to $reset_set_pin
 set_false_path -hold -from [get_ports rst_n] -to $reset_set_pin

@@ -32,59 +32,114 @@ proc sdc_exceptions { file_name } {
   return $commands
 }
 
-# Hold from ring_in is repaired here alone. The ring stations see clk about
-# 110 ps after the mean arrival that the ports' minimum delay of zero counts from, and
-# that gap opened only with the clock nets' global-route parasitics (ring_in at -7 ps
-# after the tree, -77 ps here, -62.5 ps at sign-off). Every path launched by a register
-# or a slice is set false for hold meanwhile, so that each endpoint's hold slack is that
-# of its paths from the ports. repair_timing took ten iterations a minute and a half on
-# the 520 station inputs, so each endpoint gets delay buffers sized from its slack, in
-# rounds until it meets the margin. Taking the false path back also takes the
-# constraint file's own hold exceptions that it overlaps, so those are applied again
-# from a copy written before, and the two copies must then agree.
-proc port_hold_repair { } {
-  set margin 15.0
-  set step 10.0
-  set before $::env(RESULTS_DIR)/5_1_grt_exceptions_before.sdc
-  set after $::env(RESULTS_DIR)/5_1_grt_exceptions_after.sdc
-  write_sdc -no_timestamp $before
-  set starts [concat [all_registers -clock_pins] [get_pins -quiet {u_slice_*/clk}]]
-  puts [format "top_grt: port hold repair, worst hold %.1f ps before" \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  set_false_path -hold -from $starts
-  puts [format "top_grt: worst hold from the ports %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
-  set endpoints {}
-  set block [ord::get_db_block]
-  foreach port [get_ports {ring_in[*]}] {
-    set port_net [[$block findBTerm [get_full_name $port]] getNet]
-    set nets [list [get_nets [$port_net getName]]]
-    while { [llength $nets] } {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        set inst [get_cells -of_objects $pin]
-        if { [string match BUF* [get_property $inst ref_name]] } {
-          lappend nets [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
-        } else {
-          lappend endpoints $pin
+# Hold from ring_in and from the slices' outputs is repaired here alone. The ring
+# stations see clk about 110 ps after the mean arrival that the ports' minimum delay of
+# zero counts from, and the slices' port registers see it 50 to 113 ps before the top's
+# mean, and both gaps opened only with the clock nets' global-route parasitics (ring_in
+# at -7 ps after the tree, -77 ps here). Every path launched by a top register is set
+# false for hold meanwhile, so that each endpoint's hold slack is that of its paths from
+# the ports and the slices, at registers and at slice inputs alike. repair_timing took ten iterations a minute and a half on the
+# 520 station inputs, so each endpoint gets delay buffers sized from its slack, in rounds
+# until it meets the margin. Every slack of a round is read before the first insertion,
+# since a read after an insertion updates the timing (30 minutes for 2,419 buffers when
+# reads and insertions alternated). A path from a slice may take only as many buffers as
+# its setup slack allows. Taking the false path back also takes the constraint file's own
+# hold exceptions that it overlaps, so those are applied again from a copy written
+# before, and the two copies must then agree.
+proc port_hold_loads { net } {
+  set loads {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { ![$master isBlock] && [string match BUF* [$master getName]] } {
+        set next [[$inst findITerm Y] getNet]
+        if { $next ne "NULL" } {
+          lappend nets $next
         }
+      } else {
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
   }
+  return $loads
+}
+
+proc port_hold_repair { } {
+  set margin 15.0
+  set step 10.0
+  set setup_margin 20.0
+  set setup_step 20.0
+  set before $::env(RESULTS_DIR)/5_1_grt_exceptions_before.sdc
+  set after $::env(RESULTS_DIR)/5_1_grt_exceptions_after.sdc
+  write_sdc -no_timestamp $before
+  set starts [all_registers -clock_pins]
+  puts [format "top_grt: port hold repair, worst hold %.1f ps before" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set_false_path -hold -from $starts
+  puts [format "top_grt: worst hold from the ports and slices %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  set block [ord::get_db_block]
+  set sources {}
+  foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      lappend sources $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        lappend sources $net
+      }
+    }
+  }
+  set endpoints {}
+  foreach net $sources {
+    lappend endpoints {*}[port_hold_loads $net]
+  }
+  set endpoints [lsort -unique $endpoints]
+
   set buffers 0
   for { set round 0 } { $round < 4 } { incr round } {
     estimate_parasitics -global_routing
+    set plan {}
     set short 0
-    foreach pin $endpoints {
-      set slack [get_property $pin slack_min]
-      if { $slack >= $margin } {
+    set held 0
+    foreach name $endpoints {
+      set pin [get_pins $name]
+      set hold [get_property $pin slack_min]
+      if { ![string is double -strict $hold] || $hold >= $margin } {
         continue
       }
       incr short
-      set count [expr { int(ceil(($margin - $slack) / $step)) }]
-      # the buffers and their nets take different names, since both get the same number
-      # and a netlist cannot hold a cell and a net of one name
+      set count [expr { int(ceil(($margin - $hold) / $step)) }]
+      set setup [get_property $pin slack_max]
+      if { [string is double -strict $setup] } {
+        set room [expr { max(0, int(floor(($setup - $setup_margin) / $setup_step))) }]
+        if { $room < $count } {
+          set count $room
+          incr held
+        }
+      }
+      if { $count > 0 } {
+        lappend plan $name $count
+      }
+    }
+    # the buffers and their nets take different names, since both get the same number
+    # and a netlist cannot hold a cell and a net of one name
+    foreach { name count } $plan {
+      set pin [get_pins $name]
       for { set i 0 } { $i < $count } { incr i } {
         set net [get_full_name [get_nets -of_objects $pin]]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pin \
@@ -92,12 +147,15 @@ proc port_hold_repair { } {
       }
       incr buffers $count
     }
-    puts "top_grt: port hold round $round, $short of [llength $endpoints] endpoints short, $buffers buffers"
-    if { $short == 0 } {
+    puts "top_grt: port hold round $round, $short of [llength $endpoints] endpoints short,\
+      $held held back by setup, $buffers buffers"
+    if { ![llength $plan] } {
       break
     }
   }
   estimate_parasitics -global_routing
+  puts [format "top_grt: worst hold from the ports and slices %.1f ps after %d buffers" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $buffers]
 
   unset_path_exceptions -hold -from $starts
   foreach command [sdc_exceptions $before] {
