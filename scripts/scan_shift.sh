@@ -40,8 +40,19 @@ while read -r chain length; do
 done < "$chain_file"
 [ "${#lengths[@]}" = 4 ] || { echo "FAIL scan shift: $chain_file gives ${#lengths[@]} chains, not 4"; exit 1; }
 
+# The models give every clock-to-output path a delay of 0, so a flop whose clock passes
+# more buffers than that of the flop before it on the chain can take that flop's new
+# value in the same edge (chain 0 of the routed slice failed so in 97 of 202 bits). The
+# work copy gives the rising-edge flops 10 ps from clock to output.
+mkdir -p "$work/models"
+for model in "$models"/asap7sc7p5t_*.v; do
+  sed -E 's/^(\s*\(posedge CLK => \(QN?\+:.*\)\)) = 0;/\1 = 0.01;/' "$model" > "$work/models/$(basename "$model")"
+done
+delayed=$(grep -c "= 0.01;" "$work"/models/asap7sc7p5t_SEQ_*.v || true)
+[ "$delayed" -gt 0 ] || { echo "FAIL scan shift: no clock-to-output delay set in the flop models"; exit 1; }
+
 iverilog -g2012 -gspecify -o "$work/scan_shift" -s scan_shift_tb tb/scan_shift_tb.sv \
-  "$work/sram_stubs.v" "$work/netlist_rvt.v" "$models"/asap7sc7p5t_*.v > "$work/build.log" 2>&1 \
+  "$work/sram_stubs.v" "$work/netlist_rvt.v" "$work"/models/asap7sc7p5t_*.v > "$work/build.log" 2>&1 \
   || { grep -v "sorry: ifnone\|warning: Timing checks" "$work/build.log" | head -20; echo "FAIL scan shift: build"; exit 1; }
 timeout 900 vvp -n "$work/scan_shift" "${lengths[@]}" > "$work/run.log" 2>&1 || true
 grep -E "^(chain|PASS|FAIL)" "$work/run.log" || true
