@@ -32,20 +32,20 @@ proc sdc_exceptions { file_name } {
   return $commands
 }
 
-# Hold from ring_in and from the slices' outputs is repaired here alone. The ring
-# stations see clk about 110 ps after the mean arrival that the ports' minimum delay of
-# zero counts from, and the slices' port registers see it 50 to 113 ps before the top's
-# mean, and both gaps opened only with the clock nets' global-route parasitics (ring_in
+# Hold from the input ports and from the slices' outputs is repaired here alone. The
+# ring stations see clk about 110 ps after the mean arrival that the ports' minimum delay
+# of zero counts from, and the slices' port registers see it 50 to 113 ps before the
+# top's mean. Both gaps opened only with the clock nets' global-route parasitics (ring_in
 # at -7 ps after the tree, -77 ps here). Every path launched by a top register is set
 # false for hold meanwhile, so that each endpoint's hold slack is that of its paths from
-# the ports and the slices, at registers and at slice inputs alike. repair_timing took ten iterations a minute and a half on the
-# 520 station inputs, so each endpoint gets delay buffers sized from its slack, in rounds
-# until it meets the margin. Every slack of a round is read before the first insertion,
-# since a read after an insertion updates the timing (30 minutes for 2,419 buffers when
-# reads and insertions alternated). A path from a slice may take only as many buffers as
-# its setup slack allows. Taking the false path back also takes the constraint file's own
-# hold exceptions that it overlaps, so those are applied again from a copy written
-# before, and the two copies must then agree.
+# the ports and the slices, at registers and at slice inputs alike. repair_timing took
+# ten iterations a minute and a half on the 520 station inputs, so each endpoint gets
+# delay buffers sized from its slack, in rounds until it meets the margin. Every slack of
+# a round is read before the first insertion, so that the timing is updated once a
+# round. A path from a slice may take only as many buffers as its setup slack allows.
+# Taking the false path back also takes the constraint file's own hold exceptions that
+# it overlaps, so those are applied again from a copy written before, and the two copies
+# must then agree.
 proc port_hold_loads { net } {
   set loads {}
   set nets [list $net]
@@ -136,8 +136,12 @@ proc port_hold_repair { } {
         lappend plan $name $count
       }
     }
-    # the buffers and their nets take different names, since both get the same number
-    # and a netlist cannot hold a cell and a net of one name
+    # The buffers go in on placement parasitics. With global-route parasitics each
+    # insertion legalized its buffer at once (2 to 3 s a buffer on this top), and the
+    # flow legalizes them all after the repair anyway. The buffers and their nets take
+    # different names, since both get the same number and a netlist cannot hold a cell
+    # and a net of one name.
+    estimate_parasitics -placement
     foreach { name count } $plan {
       set pin [get_pins $name]
       for { set i 0 } { $i < $count } { incr i } {
