@@ -138,9 +138,12 @@ proc port_hold_repair { } {
     }
     # The buffers go in on placement parasitics. With global-route parasitics each
     # insertion legalized its buffer at once (2 to 3 s a buffer on this top), and the
-    # flow legalizes them all after the repair anyway. The buffers and their nets take
+    # flow legalizes them all after the repair anyway. The router must still see the new
+    # nets, or the flow's legalization stops in its callback (signal 11 in addDirtyNet),
+    # so they go in within an incremental route. The buffers and their nets take
     # different names, since both get the same number and a netlist cannot hold a cell
     # and a net of one name.
+    global_route -start_incremental
     estimate_parasitics -placement
     foreach { name count } $plan {
       set pin [get_pins $name]
@@ -151,6 +154,7 @@ proc port_hold_repair { } {
       }
       incr buffers $count
     }
+    global_route -end_incremental
     puts "top_grt: port hold round $round, $short of [llength $endpoints] endpoints short,\
       $held held back by setup, $buffers buffers"
     if { ![llength $plan] } {
