@@ -256,9 +256,10 @@ with its pins along the south edge, facing the spine, and the SRAMs stand along 
 edge. The four 256x128 SRAMs form two pairs, staging at the west and output at the east.
 The west SRAM of each pair is flipped (MY), so that both pin edges face a channel of about
 16 um, in which the pair's multiplexing sits. The four 64x64 SRAMs stand between the pairs,
-histograms above offsets, their pin edges facing a central channel. A logic band along the
-south edge holds the input register and counting lane at the west, the batch engine and
-scatter lane in the middle, and the drain at the east.
+histograms above offsets, their pin edges facing a central channel of 24 um, which takes
+their 832 signal pins and the scan and update logic that serves both buffers. A logic
+band along the south edge holds the input register and counting lane at the west, the
+batch engine and scatter lane in the middle, and the drain at the east.
 
 Pins are on M5 along the south edge: the link input in the west third, the lane output
 in the east third, and configuration, status, reset, scan and ``clk`` in the middle.

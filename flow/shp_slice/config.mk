@@ -79,7 +79,10 @@ export SLICE_OUTPUT_RAMS = *output*
 export SLICE_HISTOGRAM_RAMS = *histogram*
 export SLICE_OFFSET_RAMS = *offset*
 export SLICE_PAIR_CHANNEL = 16.0
-export SLICE_TABLE_CHANNEL = 16.0
+# The four 64x64 tables face the central channel with 208 signal pins each. At 16 um its
+# mouth overflowed in the ECO's global route, and the routed slice missed setup by
+# 383.9 ps; at 24 um the slice routed without overflow and missed by 168.6 ps.
+export SLICE_TABLE_CHANNEL = 24.0
 export SLICE_MACRO_HALO = 2.0
 export MACRO_PLACEMENT_TCL = $(SLICE_ROOT)/flow/scripts/slice_floorplan.tcl
 export SLICE_PIN_ORDER = $(SLICE_ROOT)/flow/shp_slice.pins

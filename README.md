@@ -53,7 +53,7 @@ placed slice's abstract.
 | Top outline | 2:1 | 594.56 x 297.28 um, 2.000:1 | `make top-floorplan`, commit 85f977c |
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
-| Slice scan chains | four, stitched by location | 983 and three of 984 flops; the shift simulation fails on chain 0 (97 bits differ), cause not traced | `scripts/scan_shift.sh` on the routed slice of the preset reset register (runs record Both levels built again with the preset reset register) |
+| Slice scan chains | four, stitched by location | 983 and three of 984 flops, and the shift simulation passes (it failed on chain 0 with the models' zero clock-to-output delays) | `scripts/scan_shift.sh` of commit 0afb7ab on the routed slice of the preset reset register (runs record Reset bound and scan shift of the slice in the shift mode) |
 | Top scan chains | 16, chains 0 to 7 through the rows of slices | eight of 2,952 flops through three slices each, and 1,274, six of 1,273 and 84 flops of the top, so all 32,612 scan flops are on a chain, and the shift simulation passes | `make top-scan-shift` on the routed top of commit 2af1cf2 with the routed slice |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
 | Top setup and hold, extracted | not negative | -114.9 ps setup at SS, -85.3 ps hold, on the routed slice's views | `make top-final`, commit 2af1cf2 |
