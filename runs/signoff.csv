@@ -1,19 +1,19 @@
 name,figure,value
 shp_slice,bench_batch_cycles,291
 shp_slice,bench_slice_close_latency_cycles,83
-shp_slice,cell_area_um2,5420.25
+shp_slice,cell_area_um2,5422.9
 shp_slice,core_area_um2,19569.4
 shp_slice,die_area_um2,19853.1
 shp_slice,excepted_endpoints,4
 shp_slice,exceptions,6
-shp_slice,hold_slack_ns,-0.017988
-shp_slice,max_delays_ns,0.943
+shp_slice,hold_slack_ns,-0.00614
+shp_slice,max_delays_ns,10.943
 shp_slice,period_ns,0.943
-shp_slice,power_mw,70.0516
-shp_slice,setup_slack_ns,-3.42856
+shp_slice,power_mw,70.1329
+shp_slice,setup_slack_ns,-0.168626
 shp_slice,synth_cells,32144
 shp_slice,timed_endpoints,18068
-shp_slice,wire_length_um,259156
+shp_slice,wire_length_um,253242
 shp_top,bench_batch_cycles,291
 shp_top,bench_ingress_latency_cycles,3
 shp_top,bench_ring_latency_cycles,2
