@@ -198,7 +198,9 @@ Clocking, resets and scan
 ``clk`` enters the top on the west edge at the spine. The top's tree is balanced against
 each slice's own insertion delay, so that the spine stations and the slices' port
 registers see the same arrival within the skew limit of the port registers (5% of the
-period or 30 ps). The SRAM clock pins are on the register tree.
+period or 30 ps). The slice's insertion delay is the mean clock arrival at its registers,
+measured on the routed slice with its parasitics at SS and at FF, since its budgets count
+from that mean. The SRAM clock pins are on the register tree.
 
 Both resets are synchronized by two ``DFFASRHQNx1`` cells with asynchronous assertion,
 outside the scan chains, because a scan flop of ASAP7 has no asynchronous reset and a

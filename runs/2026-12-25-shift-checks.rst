@@ -1,5 +1,5 @@
 Reset bound and scan shift of the slice in the shift mode
-========================================================
+=========================================================
 
 Runs: ``signoff run signoff/shp_slice.toml --only timing`` on the routed slice of the
 preset reset register (runs record Both levels built again with the preset reset

@@ -68,6 +68,24 @@ dee1a83    slice    preset reset register        detailed place  +2.7     0     
 b0694bc    slice    preset reset register        sign-off        -383.9   -17,960    -18.0            pass  OPEN, 70.1 mW
 331ea77+   top      trial on 309e1e2 views       clock tree      -171.0   -193,003   -6.0                   stopped, egress enables
 331ea77+   top      trial, no leaf moves         clock tree      -170.3   -195,931   -6.0                   stopped
+3322f28    top      new slice's views            clock tree      -162.0   -1,478.6                          15,167 hold buffers
+3322f28    top      new slice's views            global route    -175.6   -2,129.3   -57.0   0                 2,419 port hold buffers, 30 min
+3322f28    top      new slice's views            detailed route                                       0     49 min, 14 threads
+a30ecd5    top      new slice's views            final           -181.5   -3,365.8   -74.9                     extracted
+a30ecd5    top      new slice's views            sign-off        -188.9   -3,535     -74.9            pass  stopped, cells and nets of one name
+e02e597    slice    shift bound of rst_n         sign-off timing -383.9   -17,960    -18.0                     recovery in shift met
+0afb7ab    slice    clock-to-output in scan sim  scan shift                                                    4 chains pass
+e02e597+   top      port hold on all inputs      global route                                                  stopped, 48 min in one round
+496823e+   top      port hold, placement RC      global route                         -57.0                    stopped, signal 11 in legalization
+e02e597+   slice    24 um table channel          detailed place  +0.3     0          -4.6                      
+e02e597+   slice    24 um table channel          clock tree      -102.3   -2,668     -1.7                      6,815 hold buffers, routed
+e02e597+   slice    24 um table channel          global route                                 0                313,433 um of wire
+e02e597+   slice    24 um table channel          ECO, extracted  -148.3   -3,731     -68.4                     before the repair
+e02e597+   slice    24 um table channel          ECO, extracted  -168.6   -3,192     -6.1             1     37 passes
+91241d9    slice    24 um table channel          sign-off        -168.6   -3,191     -6.1             1     OPEN, 70.1 mW
+e02e597+   slice    HB hold cells freed          clock tree      -72.4    -986.6     -47.6                     2,716 hold cells, stopped
+449d224+   top      slice of 24 um channel       clock tree      -389.4   -9,138     -116.1                    stopped, balanced on no latency
+36cb32d    top      slice of 24 um channel       clock tree      -153.5   -1,194     -1.9
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -89,3 +107,5 @@ Records
 * Top built again on the routed slice's views: ``2026-12-24-top-rebuild.rst``
 * Surviving mutants and the tests added for them: ``2026-12-25-mutant-survivors.rst``
 * Both levels built again with the preset reset register: ``2026-12-25-preset-rebuild.rst``
+* Reset bound and scan shift of the slice in the shift mode: ``2026-12-25-shift-checks.rst``
+* Slice with a 24 um table channel: ``2026-12-25-table-channel.rst``
