@@ -19,19 +19,17 @@ the routed top in `doc/images/top_routed.png` (`make top-picture-routed`, commit
 
 The design is not signed off. Both levels have been routed to GDS with full sign-off runs,
 and every miss of the latest runs stands with its figure in `signoff/pending`. The slice
-was built again from synthesis after the preset reset register (runs record Both levels
-built again with the preset reset register). Its sign-off run ends SIGNOFF OPEN with 24
-checks passed, gate-level simulation and clock slew among them, and misses setup by
-383.9 ps on the scan's paths into the SRAMs (hold buffers of the clock tree stage), hold
-by 18.0 ps on scan paths, output hold by 6.1 ps, recovery of `rst_n` in the shift mode,
-port register skew, data slew and static IR (1.85%). The slice's scan shift simulation
-fails on chain 0 of the new layout. The top's latest sign-off run is of the top of commit
-2af1cf2 on the slice before that change (runs record Top built again on the routed
-slice's views). The top was routed again on the new slice (0 violations, -181.5 ps setup
-and -74.9 ps hold extracted in the flow), but its sign-off run could not read the
-netlist, whose port hold buffers and nets shared names; the naming is fixed and the top
-must be built again from global route. The SRAM figures are
-estimates, because the platform's macros have a typical view only.
+now has a central channel of 24 um for the four 64x64 SRAMs' pins (runs record Slice
+with a 24 um table channel). Its sign-off run ends SIGNOFF OPEN with 23 checks passed,
+gate-level simulation, clock slew, output hold and recovery among them, and misses setup
+at SS by 168.6 ps on 45 endpoints (the drain's search into the offset SRAM's read
+address), hold at FF by 6.1 ps on one endpoint, port register skew, data slew on 31 pins
+at SS, static IR (1.75%) and routing by one short on M4. Its scan shift simulation passes.
+The top was built again on that slice, balanced against the mean clock arrival at the
+slice's registers, and routed clean (-104.1 ps setup and -76.0 ps hold extracted in the
+flow); its figures below are of the top of commit 2af1cf2 until the sign-off run of the
+new top is recorded (runs record Top on the slice of the 24 um table channel). The SRAM
+figures are estimates, because the platform's macros have a typical view only.
 
 ## Targets and results
 
@@ -48,19 +46,19 @@ placed slice's abstract.
 | Ring link | exactly 2 cycles | 2 | `make bench-top`, commits 7582f13 and 2ff065b |
 | Slice placed setup slack | no worse than -47 ps | -23.7 ps (TNS -53.2 ps) | `make slice-place`, commit 3feddc5 |
 | Top placed setup slack | no worse than -47 ps | -34.1 ps (TNS -66.8 ps), and -35.5 ps (TNS -70.4 ps) placed again from the same inputs | `make top-place`, commit 85f977c |
-| Slice utilization at start | 54% | 54.4% (57.5% placed) | `make floorplan-check`, commit 3feddc5 |
+| Slice utilization at start | 54% | 54.9% (57.9% placed) with the 24 um table channel | `scripts/check_floorplan.tcl` on the placed slice of commit 449d224 (runs record Slice with a 24 um table channel) |
 | Slice outline | 1:1 to 1.5:1 | 170.208 x 116.64 um, 1.46:1 | commit 2df516f |
 | Top outline | 2:1 | 594.56 x 297.28 um, 2.000:1 | `make top-floorplan`, commit 85f977c |
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
-| Slice scan chains | four, stitched by location | 983 and three of 984 flops, and the shift simulation passes (it failed on chain 0 with the models' zero clock-to-output delays) | `scripts/scan_shift.sh` of commit 0afb7ab on the routed slice of the preset reset register (runs record Reset bound and scan shift of the slice in the shift mode) |
+| Slice scan chains | four, stitched by location | 983 and three of 984 flops, and the shift simulation passes (it failed on chain 0 with the models' zero clock-to-output delays) | `scripts/scan_shift.sh` of commit 0afb7ab on the routed slices of commits b0694bc and 449d224 (runs record Reset bound and scan shift of the slice in the shift mode) |
 | Top scan chains | 16, chains 0 to 7 through the rows of slices | eight of 2,952 flops through three slices each, and 1,274, six of 1,273 and 84 flops of the top, so all 32,612 scan flops are on a chain, and the shift simulation passes | `make top-scan-shift` on the routed top of commit 2af1cf2 with the routed slice |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
 | Top setup and hold, extracted | not negative | -114.9 ps setup at SS, -85.3 ps hold, on the routed slice's views | `make top-final`, commit 2af1cf2 |
-| Slice sign-off setup and hold | not negative | -383.9 ps setup at SS (225 endpoints, scan into the SRAMs), -18.0 ps hold at FF (scan paths), -6.1 ps output hold at FF, -3.43 ns recovery of `rst_n` in shift | `signoff run signoff/shp_slice.toml`, slice of the preset reset register (commit b0694bc), SIGNOFF OPEN, 24 passed |
-| Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 37.5 ps slew at TT, 117.5 ps skew at SS on 50 of 324 port registers | same run |
-| Slice static IR drop | at most 1.0% | 1.85% VDD, 1.89% VSS at 70.1 mW, fed at the M8 crossings of both M5 strap sets | same run |
-| Slice DRC, LVS, routing | clean | pass (drc on 44 of 216 windows, LVS by tracing, no device extraction on ASAP7) | same run |
+| Slice sign-off setup and hold | not negative | -168.6 ps setup at SS (45 endpoints, the drain's search into the offset SRAM's read address), met at TT and FF, -6.1 ps hold at FF (one endpoint), output hold and recovery met | `signoff run signoff/shp_slice.toml`, slice of the 24 um table channel (commit 91241d9), SIGNOFF OPEN, 23 passed |
+| Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 41.9 ps slew at TT, 77.2 ps skew at SS on 3 of 326 port registers | same run |
+| Slice static IR drop | at most 1.0% | 1.61% VDD, 1.75% VSS at 70.1 mW, fed at the M8 crossings of both M5 strap sets | same run |
+| Slice DRC, LVS, routing | clean | drc and LVS pass (LVS by tracing, no device extraction on ASAP7); one M4 short left by the router at a staging SRAM's pin edge | same run |
 | Top sign-off setup and hold | not negative | -140.9 ps setup at SS (m0_axis_tready into the egress clock gates), -62.5 ps hold at SS (ring_in into the first station) | `signoff run signoff/shp_top.toml`, top of 2af1cf2 on the routed slice's views, SIGNOFF FAIL on stale pending rows only |
 | Top static IR drop | at most 2% | 9.71% VDD, 10.37% VSS at 451.2 mW | same run |
 | Top DRC, LVS, routing | clean | pass (drc on 360 of 1,800 windows, LVS by tracing) | same run |
@@ -68,7 +66,7 @@ placed slice's abstract.
 | Flat timing, both levels extracted | not negative | -149.8 ps setup at SS (inside the slice), -151.1 ps hold at SS and -80.0 ps at FF (ring_in into the first station) | `make flat-timing` on the sign-off runs of commits 309e1e2 (slice) and 2af1cf2 (top) |
 | Slice port slack, flat against alone | at most 20 ps worse | 607 of 2,600 comparisons over, worst -223.9 ps (hold of out_dest[2] at u_slice_3) | `make port-slack` on the sign-off runs of commits 309e1e2 and 47ae417, the top before its rebuild |
 | Top routing | clean | 0 violations after 12 passes of the detailed router | `make top-route`, commit 2af1cf2 |
-| SLVT share | at most 35% | 20.6% in the slice, 7.7% in the top, of placed cells without taps; 20.8% in the routed slice of the preset reset register | `scripts/check_vt_share.tcl` on `make slice-place` (3feddc5), `make top-place` (85f977c) and the routed slice's `6_final.odb` (b0694bc) |
+| SLVT share | at most 35% | 20.4% placed and 21.6% routed in the slice, 7.7% in the top, of cells without taps | `scripts/check_vt_share.tcl` on the slice of 449d224 and `make top-place` (85f977c) |
 
 The run table and the records of the runs are in `runs/`.
 
