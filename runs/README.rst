@@ -85,7 +85,10 @@ e02e597+   slice    24 um table channel          ECO, extracted  -168.6   -3,192
 91241d9    slice    24 um table channel          sign-off        -168.6   -3,191     -6.1             1     OPEN, 70.1 mW
 e02e597+   slice    HB hold cells freed          clock tree      -72.4    -986.6     -47.6                     2,716 hold cells, stopped
 449d224+   top      slice of 24 um channel       clock tree      -389.4   -9,138     -116.1                    stopped, balanced on no latency
-36cb32d    top      slice of 24 um channel       clock tree      -153.5   -1,194     -1.9
+36cb32d    top      slice of 24 um channel       clock tree      -153.5   -1,194     -1.9                      6,292 hold buffers
+36cb32d    top      slice of 24 um channel       global route    -115.0   -1,113     -81.0   0                 3,161 port hold buffers
+36cb32d    top      slice of 24 um channel       detailed route                                       0     10 passes, 69 min
+36cb32d    top      slice of 24 um channel       final           -104.1   -3,059     -76.0                     extracted
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -109,3 +112,4 @@ Records
 * Both levels built again with the preset reset register: ``2026-12-25-preset-rebuild.rst``
 * Reset bound and scan shift of the slice in the shift mode: ``2026-12-25-shift-checks.rst``
 * Slice with a 24 um table channel: ``2026-12-25-table-channel.rst``
+* Top on the slice of the 24 um table channel: ``2026-12-25-top-table-channel.rst``

@@ -52,7 +52,7 @@ placed slice's abstract.
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
 | Slice scan chains | four, stitched by location | 983 and three of 984 flops, and the shift simulation passes (it failed on chain 0 with the models' zero clock-to-output delays) | `scripts/scan_shift.sh` of commit 0afb7ab on the routed slices of commits b0694bc and 449d224 (runs record Reset bound and scan shift of the slice in the shift mode) |
-| Top scan chains | 16, chains 0 to 7 through the rows of slices | eight of 2,952 flops through three slices each, and 1,274, six of 1,273 and 84 flops of the top, so all 32,612 scan flops are on a chain, and the shift simulation passes | `make top-scan-shift` on the routed top of commit 2af1cf2 with the routed slice |
+| Top scan chains | 16, chains 0 to 7 through the rows of slices | two of 2,949 and six of 2,952 flops through three slices each, and seven of 1,273 and 84 flops of the top, 32,605 in all, and the shift simulation passes | `make top-scan-shift` on the routed top of commit 36cb32d with the slice of the 24 um table channel |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
 | Top setup and hold, extracted | not negative | -114.9 ps setup at SS, -85.3 ps hold, on the routed slice's views | `make top-final`, commit 2af1cf2 |
 | Slice sign-off setup and hold | not negative | -168.6 ps setup at SS (45 endpoints, the drain's search into the offset SRAM's read address), met at TT and FF, -6.1 ps hold at FF (one endpoint), output hold and recovery met | `signoff run signoff/shp_slice.toml`, slice of the 24 um table channel (commit 91241d9), SIGNOFF OPEN, 23 passed |
