@@ -71,3 +71,76 @@ At global route 1,533 endpoints from the ports and slices were short of the 15 p
 hold misses left are on paths from the top's own registers. After routing the slices'
 port registers see clk 21 to 88 ps before the top's mean at SS (the west column, nearest
 the clock's entry, 88 ps) and 28 ps before to 27 ps after it at FF.
+
+Sign-off
+--------
+
+``signoff run signoff/shp_top.toml -j 14 --record`` on this top, with the pending rows of the
+top of commit 2af1cf2. A first start stopped at once, since the slice's hand-off views
+(``build/shp_slice/views``) had not been written for the new slice; they were written by
+the recipe of ``make slice-views`` (``make top-abstract`` into that folder) and the run
+started again::
+
+    SIGNOFF FAIL shp_top (not signed off): 21 passed; failed: gatesim, drc, clocks,
+    electrical; open: ir, slack, levels, goals; not applicable: frozen, antenna,
+    rebuilt, faults, record
+    fail rule/V8.AUX.1: 18 of 'V8 must be inside M8 and M9' at (384.43, 59.52) in shp_top,
+    (384.43, 59.64) in shp_top, (384.43, 59.75) in shp_top and 15 more; stock blocks have none
+
+The failures beyond the open items are 28 pending rows under which nothing failed any more
+(all 24 gate-level simulations now pass, with the preset reset stages at both levels),
+changed figures of listed items, and the 18 V8 vias, which reach 4 nm past a strap edge at
+x = 384.432 um. The pending rows now follow this run.
+
+=============================== ============================ ============================
+Item                            top of 2af1cf2               this top
+=============================== ============================ ============================
+setup, func SS                  -140.9 ps, 262 endpoints     -101.5 ps, 206 endpoints
+hold, func SS                   -62.5 ps, ring_in            -76.0 ps, 538 endpoints,
+                                                             u_slice_0/out_row[5]
+hold, func FF                   -40.6 ps                     -46.3 ps, 783 endpoints
+gate-level simulation           24 of 24 fail                all pass
+static IR, VDD and VSS          9.71% and 10.37%             3.49% and 4.16%
+port register skew              93.5 ps at SS, 81.5 at TT,   58.3 ps at SS, 92 registers;
+                                74.7 at FF                   met at TT and FF
+clock slew, TT                  218.2 ps, 142 pins           163.5 ps, 97 pins
+data slew                       366 pins at SS, 26 at TT,    24 pins at SS, 1 at TT,
+                                25 at FF                     met at FF
+drc                             pass                         18 V8 vias
+lvs, routing                    pass                         pass
+power                           451.2 mW                     453.1 mW
+=============================== ============================ ============================
+
+The top's scan shift simulation passes on this top (16 chains, 32,605 flops).
+
+Flat timing and port slack
+--------------------------
+
+``make port-slack``, which runs ``make flat-timing`` first, on the sign-off runs of the
+slice of commit 91241d9 and of this top:
+
+====== ====== ============ ============ ============ ============
+Mode   Corner setup (ps)   TNS (ps)     hold (ps)    hold TNS (ps)
+====== ====== ============ ============ ============ ============
+func   SS     -168.63      -22,356      -75.71       -14,709
+func   FF     +113.15      0            -46.19       -17,083
+shift  SS     +142.39      0            -75.71       -14,709
+shift  FF     +540.87      0            -46.19       -17,083
+====== ====== ============ ============ ============ ============
+
+The worst setup path is the slice's own (the drain into the offset SRAM), and the worst
+hold paths are those of the top's sign-off run. The port comparison found 858 problems
+in 2,600 comparisons (607 on the previous pair), the worst the hold of ``out_dest[4]`` at
+``u_slice_0``, 156.0 ps worse flat (15.3 ps) than alone (171.3 ps): the west column's
+slices see clk 88 ps early after routing, and the lane stations' skid registers take
+their outputs.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was started in a fresh clone of commit 47128ad at a low priority beside
+these runs. It rebuilt the slice from synthesis, and its databases up to the filled,
+routed slice (``1_synth.odb`` to ``5_3_fillcell.odb``) have the same SHA-1 as those of the
+slice above, which was built in a worktree with the channel width on the command line.
+The run was then ended in the slice's ECO, when a kill of another run by a pattern of its
+command line also matched this run's step shell; the rest of ``make signoff`` did not run.

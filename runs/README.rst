@@ -89,6 +89,8 @@ e02e597+   slice    HB hold cells freed          clock tree      -72.4    -986.6
 36cb32d    top      slice of 24 um channel       global route    -115.0   -1,113     -81.0   0                 3,161 port hold buffers
 36cb32d    top      slice of 24 um channel       detailed route                                       0     10 passes, 69 min
 36cb32d    top      slice of 24 um channel       final           -104.1   -3,059     -76.0                     extracted
+82c63fc    top      slice of 24 um channel       sign-off        -101.5   -3,019     -76.0            18    FAIL on stale rows, 453.1 mW
+82c63fc    flat     sign-off runs of both levels flat in sta     -168.6   -22,356    -75.7                     858 port slack problems
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records

@@ -65,8 +65,8 @@ placed slice's abstract.
 | Top static IR drop | at most 2% | 3.49% VDD, 4.16% VSS at 453.1 mW, bumps as 16 um pads on M9 strap pairs | same run |
 | Top DRC, LVS, routing | clean | LVS and routing pass; drc on 360 of 1,800 windows finds 18 V8 vias that reach 4 nm past a strap edge at x = 384.432 um | same run |
 | Utilization, routed | slice 54% at the start, top not given | slice 61.7%, top 72.2% of cells and macros over the core | `scripts/check_utilization.tcl` on both routed databases (slice 449d224, top 36cb32d) |
-| Flat timing, both levels extracted | not negative | -149.8 ps setup at SS (inside the slice), -151.1 ps hold at SS and -80.0 ps at FF (ring_in into the first station) | `make flat-timing` on the sign-off runs of commits 309e1e2 (slice) and 2af1cf2 (top) |
-| Slice port slack, flat against alone | at most 20 ps worse | 607 of 2,600 comparisons over, worst -223.9 ps (hold of out_dest[2] at u_slice_3) | `make port-slack` on the sign-off runs of commits 309e1e2 and 47ae417, the top before its rebuild |
+| Flat timing, both levels extracted | not negative | -168.6 ps setup at SS (inside the slice), -75.7 ps hold at SS and -46.2 ps at FF (outputs of the west slices into the lane stations) | `make flat-timing` on the sign-off runs of commits 91241d9 (slice) and 36cb32d (top) |
+| Slice port slack, flat against alone | at most 20 ps worse | 858 problems in 2,600 comparisons, worst the hold of out_dest[4] at u_slice_0, 156.0 ps worse flat | `make port-slack` on the same runs |
 | Top routing | clean | 0 violations after 10 passes of the detailed router | `make top-route`, commit 36cb32d |
 | SLVT share | at most 35% | 20.4% placed and 21.6% routed in the slice, 7.7% in the top, of cells without taps | `scripts/check_vt_share.tcl` on the slice of 449d224 and `make top-place` (85f977c) |
 
