@@ -222,7 +222,7 @@ outputs on the wire.
 
 Every other flip-flop is a scan flop with a synchronous reset or none. Each slice has four
 chains, stitched by location on the placed slice: the flops are taken in a serpentine over
-bands of 4.32 um and cut into four chains of 903 or 904 flops. SI takes QN of the flop
+bands of 4.32 um and cut into four chains of 983 or 984 flops. SI takes QN of the flop
 before it, so the shift data is inverted at every stage, and each chain reaches its
 ``scan_out`` pin through a buffer. The top joins the chains of each row of slices in series and
 adds its own chains, 16 in all, with the ``apb_pclk`` flops on chains of their own. Clock
