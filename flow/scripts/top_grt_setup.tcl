@@ -79,7 +79,16 @@ proc port_hold_repair { } {
   set before $::env(RESULTS_DIR)/5_1_grt_exceptions_before.sdc
   set after $::env(RESULTS_DIR)/5_1_grt_exceptions_after.sdc
   write_sdc -no_timestamp $before
-  set starts [all_registers -clock_pins]
+  # The slices' clk pins count among the registers' clock pins, since their views have
+  # timing checks. Set false with the rest, they took every path from a slice out of
+  # this repair: the top of commit 36cb32d read 3.4 ps here against -81.0 ps overall,
+  # and sign-off's worst hold at SS, -76.0 ps, ran from a slice output.
+  set starts {}
+  foreach pin [all_registers -clock_pins] {
+    if { ![get_property [get_cells -of_objects $pin] is_macro] } {
+      lappend starts $pin
+    }
+  }
   puts [format "top_grt: port hold repair, worst hold %.1f ps before" \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   set_false_path -hold -from $starts
