@@ -32,93 +32,14 @@ proc sdc_exceptions { file_name } {
   return $commands
 }
 
-# Hold from the input ports and from the slices' outputs is repaired here alone. The
-# ring stations see clk about 110 ps after the mean arrival that the ports' minimum delay
-# of zero counts from, and the slices' port registers see it 50 to 113 ps before the
-# top's mean. Both gaps opened only with the clock nets' global-route parasitics (ring_in
-# at -7 ps after the tree, -77 ps here). Every path launched by a top register is set
-# false for hold meanwhile, so that each endpoint's hold slack is that of its paths from
-# the ports and the slices, at registers and at slice inputs alike. repair_timing took
-# ten iterations a minute and a half on the 520 station inputs, so each endpoint gets
-# delay buffers sized from its slack, in rounds until it meets the margin. Every slack of
-# a round is read before the first insertion, so that the timing is updated once a
-# round. A path from a slice may take only as many buffers as its setup slack allows.
-# Taking the false path back also takes the constraint file's own hold exceptions that
-# it overlaps, so those are applied again from a copy written before, and the two copies
-# must then agree.
-proc port_hold_loads { net } {
-  set loads {}
-  set nets [list $net]
-  while { [llength $nets] } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { ![$master isBlock] && [string match BUF* [$master getName]] } {
-        set next [[$inst findITerm Y] getNet]
-        if { $next ne "NULL" } {
-          lappend nets $next
-        }
-      } else {
-        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $loads
-}
-
-proc port_hold_repair { } {
-  set margin 15.0
+# Delay buffers in front of each endpoint short of the hold margin, sized from its
+# slack, in rounds until every endpoint meets the margin. Every slack of a round is
+# read before the first insertion, so that the timing is updated once a round. An
+# endpoint may take only as many buffers as its setup slack allows.
+proc hold_buffer_rounds { endpoints margin label } {
   set step 10.0
   set setup_margin 20.0
   set setup_step 20.0
-  set before $::env(RESULTS_DIR)/5_1_grt_exceptions_before.sdc
-  set after $::env(RESULTS_DIR)/5_1_grt_exceptions_after.sdc
-  write_sdc -no_timestamp $before
-  # The slices' clk pins count among the registers' clock pins, since their views have
-  # timing checks. Set false with the rest, they took every path from a slice out of
-  # this repair: the top of commit 36cb32d read 3.4 ps here against -81.0 ps overall,
-  # and sign-off's worst hold at SS, -76.0 ps, ran from a slice output.
-  set starts {}
-  foreach pin [all_registers -clock_pins] {
-    if { ![get_property [get_cells -of_objects $pin] is_macro] } {
-      lappend starts $pin
-    }
-  }
-  puts [format "top_grt: port hold repair, worst hold %.1f ps before" \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  set_false_path -hold -from $starts
-  puts [format "top_grt: worst hold from the ports and slices %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
-  set block [ord::get_db_block]
-  set sources {}
-  foreach port [all_inputs -no_clocks] {
-    set net [[$block findBTerm [get_full_name $port]] getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-      lappend sources $net
-    }
-  }
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { [$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-        lappend sources $net
-      }
-    }
-  }
-  set endpoints {}
-  foreach net $sources {
-    lappend endpoints {*}[port_hold_loads $net]
-  }
-  set endpoints [lsort -unique $endpoints]
-
   set buffers 0
   for { set round 0 } { $round < 4 } { incr round } {
     estimate_parasitics -global_routing
@@ -159,17 +80,104 @@ proc port_hold_repair { } {
       for { set i 0 } { $i < $count } { incr i } {
         set net [get_full_name [get_nets -of_objects $pin]]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pin \
-          -buffer_name port_hold -net_name port_hold_wire
+          -buffer_name $label -net_name ${label}_wire
       }
       incr buffers $count
     }
     global_route -end_incremental
-    puts "top_grt: port hold round $round, $short of [llength $endpoints] endpoints short,\
+    puts "top_grt: $label round $round, $short of [llength $endpoints] endpoints short,\
       $held held back by setup, $buffers buffers"
     if { ![llength $plan] } {
       break
     }
   }
+  return $buffers
+}
+
+# Hold from the input ports and from the slices' outputs is repaired here alone. The
+# ring stations see clk about 110 ps after the mean arrival that the ports' minimum delay
+# of zero counts from, and the slices' port registers see it 50 to 113 ps before the
+# top's mean. Both gaps opened only with the clock nets' global-route parasitics (ring_in
+# at -7 ps after the tree, -77 ps here). Every path launched by a top register is set
+# false for hold meanwhile, so that each endpoint's hold slack is that of its paths from
+# the ports and the slices, at registers and at slice inputs alike. repair_timing took
+# ten iterations a minute and a half on the 520 station inputs, so each endpoint gets
+# delay buffers sized from its slack. Taking the false path back also takes the
+# constraint file's own hold exceptions that it overlaps, so those are applied again
+# from a copy written before, and the two copies must then agree.
+proc port_hold_loads { net } {
+  set loads {}
+  set nets [list $net]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { ![$master isBlock] && [string match BUF* [$master getName]] } {
+        set next [[$inst findITerm Y] getNet]
+        if { $next ne "NULL" } {
+          lappend nets $next
+        }
+      } else {
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $loads
+}
+
+proc port_hold_repair { } {
+  set before $::env(RESULTS_DIR)/5_1_grt_exceptions_before.sdc
+  set after $::env(RESULTS_DIR)/5_1_grt_exceptions_after.sdc
+  write_sdc -no_timestamp $before
+  # The slices' clk pins count among the registers' clock pins, since their views have
+  # timing checks. Set false with the rest, they took every path from a slice out of
+  # this repair: the top of commit 36cb32d read 3.4 ps here against -81.0 ps overall,
+  # and sign-off's worst hold at SS, -76.0 ps, ran from a slice output.
+  set starts {}
+  foreach pin [all_registers -clock_pins] {
+    if { ![get_property [get_cells -of_objects $pin] is_macro] } {
+      lappend starts $pin
+    }
+  }
+  puts [format "top_grt: port hold repair, worst hold %.1f ps before" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set_false_path -hold -from $starts
+  puts [format "top_grt: worst hold from the ports and slices %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  set block [ord::get_db_block]
+  set port_endpoints {}
+  foreach port [all_inputs -no_clocks] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+      lappend port_endpoints {*}[port_hold_loads $net]
+    }
+  }
+  set slice_endpoints {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        lappend slice_endpoints {*}[port_hold_loads $net]
+      }
+    }
+  }
+
+  # Paths from the slices get 55 ps of margin. Their clk pins hang on nets along the
+  # spine whose global routes run partly on M2 (102 um of guides on the net of u_slice_2
+  # and u_slice_5), and after detailed routing u_slice_2 and u_slice_5 saw clk 38 to
+  # 42 ps earlier against the top's registers than at global route, u_slice_4 18 ps
+  # (top of commit 36cb32d, SS and FF). set_routing_layers -clock M4-M7 left those
+  # guides as they were.
+  set buffers [hold_buffer_rounds [lsort -unique $port_endpoints] 15.0 port_hold]
+  incr buffers [hold_buffer_rounds [lsort -unique $slice_endpoints] 55.0 slice_hold]
   estimate_parasitics -global_routing
   puts [format "top_grt: worst hold from the ports and slices %.1f ps after %d buffers" \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] $buffers]
@@ -184,4 +192,34 @@ proc port_hold_repair { } {
   }
   puts [format "top_grt: port hold repair done, %d exceptions kept, worst hold %.1f ps after" \
     [llength [sdc_exceptions $after]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  # Every other endpoint then gets the same repair on all its paths, with scan_en free
+  # for the shift paths into SI. The top of commit dbb3e0f had 717 endpoints below zero
+  # here after the port hold repair (-43.5 ps), from top registers into slice inputs and
+  # into the egress beat registers. The flow's repair_timing made no progress on such
+  # misses (see above). The scan enables are left out, since both modes hold scan_en
+  # constant.
+  set endpoints {}
+  foreach pin [all_registers -data_pins] {
+    set name [get_full_name $pin]
+    if { ![string match */SE $name] } {
+      lappend endpoints $name
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $pin_name ni {clk scan_en} } {
+          lappend endpoints "[$inst getName]/$pin_name"
+        }
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set buffers [hold_buffer_rounds [lsort -unique $endpoints] 10.0 grt_hold]
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -global_routing
+  puts [format "top_grt: general hold repair done, %d buffers, worst hold %.1f ps after" \
+    $buffers [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
