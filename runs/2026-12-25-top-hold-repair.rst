@@ -1,0 +1,92 @@
+Top hold repair at global route
+===============================
+
+Runs: ``make top-grt TOP_SLICE_ODB=build/shp_slice/results/asap7/shp_slice/base/6_final.odb``
+on the slice of runs record Slice with a 24 um table channel, from the top's clock tree of
+commit 36cb32d, at commits dbb3e0f and 7963dc0 and on the files between them; a trial of a
+post-route ECO on the routed top of commit 36cb32d; and ``make signoff`` in a fresh clone
+of commit 7963dc0. The logs of the trials were on a machine that was replaced before
+they were committed; their figures below were taken from those logs while the runs
+went on.
+
+Why the sign-off run missed hold by 76.0 ps
+-------------------------------------------
+
+The sign-off run of the top of commit 36cb32d missed hold by 76.0 ps at SS on paths
+from the outputs of the west slices (``u_slice_0`` and ``u_slice_3``) into the lane
+stations, although the port hold repair at global route was meant to cover every output
+of the slices. The repair sets every start other than the ports and the slices' outputs
+false for hold, so that each endpoint's slack is that of its paths from the ports and
+the slices. It took those starts from ``all_registers -clock_pins``, which on this top
+also returns the slices' ``clk`` pins, since the slices are macros with registers in
+their views. The paths from the slices were thus set false too, and the repair read a
+worst hold of 3.4 ps where the design had -81.0 ps. Commit dbb3e0f leaves the slices'
+``clk`` pins out of that set.
+
+Trials at global route
+----------------------
+
+======================== ==================================== ============ =====================
+Commit                   repair                               hold (ps)    buffers
+======================== ==================================== ============ =====================
+36cb32d                  ports (slices taken out by the bug)  -81.0        3,161
+dbb3e0f                  ports and slice outputs, 15 ps       -43.5        6,447
+dbb3e0f+                 as above, then every endpoint, 10 ps -1.0         2,313 in the last phase
+7963dc0                  ports 15 ps, slice outputs 55 ps,    +2.2         3,161, 8,293 and 2,313
+                         then every endpoint 10 ps
+======================== ==================================== ============ =====================
+
+With the slices' outputs in the repair, 717 endpoints still stood below zero at global
+route (-43.5 ps), mostly the row inputs of ``u_slice_2`` and ``u_slice_5`` from the link
+stations and the egress skid registers into the output registers: top registers into
+slice inputs and into top registers, which the port repair does not look at and on which
+the flow's ``repair_timing`` had made no progress. A last phase therefore repairs every
+register data pin except the scan enables and every slice input except ``clk`` and
+``scan_en``, with ``scan_en`` free so that the shift paths into the scan inputs count
+too. With it, hold at global route was -1.0 ps, setup -115.1 ps and TNS -1,116.8 ps.
+
+The margin of the paths from the slices follows from the routed top of commit 36cb32d.
+After detailed routing the slices saw ``clk`` earlier against the mean of the top's
+registers than at global route: by 38 to 42 ps at ``u_slice_2`` and ``u_slice_5`` and by
+18 ps at ``u_slice_4``, at SS and at FF. Their arrivals against the top's mean at SS were:
+
+=============== ======== ======== ======== ======== ======== ========
+Stage           slice 0  slice 1  slice 2  slice 3  slice 4  slice 5
+=============== ======== ======== ======== ======== ======== ========
+clock tree      -14 to -2 ps over the six slices
+global route    -88      -32      -0.7     -87      -3       0
+final           -88      -29      -38      -87      -21      -38
+=============== ======== ======== ======== ======== ======== ========
+
+The slices' ``clk`` pins hang on nets along the spine (``clkbuf_1_1_1`` at x = 394 um
+drives ``u_slice_2`` and ``u_slice_5``), and the global routes of those nets run partly on
+M2: 102 um of guides on the net of ``u_slice_2`` and ``u_slice_5``. Global route's
+estimate of those nets is thus not the wire that the detailed router lays. A trial with
+``set_routing_layers -clock M4-M7`` before the global route gave the same guides and the
+same arrivals, so that line was not kept. Paths from the slices now get 55 ps of margin at
+global route, the largest shift seen plus 13 ps.
+
+Post-route ECO trial
+--------------------
+
+A scripted ECO on the routed top of commit 36cb32d, in the manner of the slice's, read
+the extracted parasitics, and in one session:
+
+* ``repair_design`` found 236 slew violations and inserted 300 buffers. The worst data
+  slews grew from global route to routing, at ``place32296/A`` from 250 to 375 ps and at
+  ``place35988/A`` from 224 to 364 ps, over the limit of 320 ps.
+* ``repair_timing -hold`` repaired 4,689 endpoints with 1,311 buffers, from -76.0 ps to
+  +15.0 ps.
+
+``detailed_route`` in that new session then took the whole top as new work rather than the
+changed nets: ``Completing 10% with 705,942 violations`` at 25.7 GB, after which it was
+stopped. An incremental detailed route works only within the session that routed the
+design, so an ECO on this top needs the slice's approach of ripping up and routing
+everything again, about 70 minutes at 14 threads. The script was not committed, and the
+hold repair went to global route instead (above).
+
+Clean rebuild
+-------------
+
+``make signoff SIGNOFF_JOBS=8`` was started in a fresh clone of commit 7963dc0 at
+2026-12-25 17:14 UTC, on an empty machine. Its figures follow when it ends.

@@ -151,8 +151,11 @@ project's own checks. It has not been run end to end yet.
 
 `make top-cts` stitches the top's own chains (`flow/scripts/top_scan_chains.tcl`) and
 builds its clock tree, balanced against the slices' clock latency from their views.
-`make top-grt` repairs setup, then hold from the input ports alone
-(`flow/scripts/top_grt_setup.tcl`).
+`make top-grt` repairs setup, then hold in three phases with delay buffers
+(`flow/scripts/top_grt_setup.tcl`): paths from the input ports to 15 ps, paths from the
+slices' outputs to 55 ps, since their clock arrives up to 42 ps earlier after detailed
+routing than at global route, and then every register and slice input to 10 ps (runs
+record Top hold repair at global route).
 `make top-grt`, `make top-route` and `make top-final` carry the top to `6_final.odb`,
 and `make top-gds` merges the slice's GDS, which it needs from the routed slice.
 `make top-scan-shift` shifts random data through all 16 chains of `6_final.odb` and its
