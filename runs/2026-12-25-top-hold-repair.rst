@@ -89,4 +89,15 @@ Clean rebuild
 -------------
 
 ``make signoff SIGNOFF_JOBS=8`` was started in a fresh clone of commit 7963dc0 at
-2026-12-25 17:14 UTC, on an empty machine. Its figures follow when it ends.
+2026-12-25 17:13 UTC, on an empty machine with an empty ``build/``. It rebuilt the slice
+from synthesis to its views in 1 h 54 min, at 8 threads. The slice came out as the
+slice of record: 313,433 um of wire at global route, the same figures after the clock
+tree (-102.3 ps, TNS -2,668.4 ps, hold -1.7 ps) and the same sign-off figures, in 8
+minutes at ``-j 8``::
+
+    SIGNOFF OPEN shp_slice (not signed off): 23 passed; open: routing, ir, slack, clocks,
+    electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its misses are the rows of the slice's pending list, with unchanged figures: setup
+-168.6 ps at SS, hold -6.1 ps at FF, port register skew, data slew on 31 pins, IR 1.61%
+and 1.75%, and the one M4 short.
