@@ -101,3 +101,28 @@ minutes at ``-j 8``::
 Its misses are the rows of the slice's pending list, with unchanged figures: setup
 -168.6 ps at SS, hold -6.1 ps at FF, port register skew, data slew on 31 pins, IR 1.61%
 and 1.75%, and the one M4 short.
+
+The top was then built on that slice's views. Its placement did not repeat that of
+commit 36cb32d (the top's placement does not repeat exactly from the same inputs), so
+the clock tree and its repair differ a little. At global route the three phases gave:
+
+    top_grt: port_hold round 0, 1562 of 10729 endpoints short, 4 held back by setup, 3477 buffers
+    top_grt: slice_hold round 0, 1590 of 1714 endpoints short, 0 held back by setup, 10753 buffers
+    top_grt: worst hold from the ports and slices 3.5 ps after 14234 buffers
+    top_grt: grt_hold round 0, 1123 of 19088 endpoints short, 3 held back by setup, 1202 buffers
+    top_grt: general hold repair done, 1204 buffers, worst hold 5.9 ps after
+
+After the flow's legalization of those buffers, four endpoints stood below zero, the
+worst a ring station input at -17.4 ps.
+
+=================== ============ ============ ========== ==================================
+Stage               setup (ps)   TNS (ps)     hold (ps)  note
+=================== ============ ============ ========== ==================================
+detailed placement  +1.9         0            -0.1       72% with slices
+clock tree          -150.0       -978.6       -1.8       6,695 hold buffers
+global route        -114.0       -1,382.0     -17.4      15,438 hold buffers, 1,145,706 um
+=================== ============ ============ ========== ==================================
+
+The worst setup paths at global route are those of the earlier top: ``m0_axis_tready``
+into the egress clock gates' enables (-114.0 ps) and the ingress row registers of the
+west end (-86.9 ps).
