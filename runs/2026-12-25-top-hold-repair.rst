@@ -126,3 +126,22 @@ global route        -114.0       -1,382.0     -17.4      15,438 hold buffers, 1,
 The worst setup paths at global route are those of the earlier top: ``m0_axis_tready``
 into the egress clock gates' enables (-114.0 ps) and the ingress row registers of the
 west end (-86.9 ps).
+
+Detailed routing at 14 threads took 67 minutes and ended with no violation after the
+passes 0 to 11, with 1,097,787 um of wire. On the extracted parasitics of the final
+stage:
+
+=================== ============ ============ ========== ==================================
+Stage               setup (ps)   TNS (ps)     hold (ps)  note
+=================== ============ ============ ========== ==================================
+final, 36cb32d      -104.1       -3,059       -76.0      from runs record Top on the slice of
+                                                         the 24 um table channel
+final, 7963dc0      -120.9       -7,093.9     -11.4      extracted
+=================== ============ ============ ========== ==================================
+
+The slices still saw ``clk`` early against the mean of the top's registers after routing
+(-84.4, -33.6, -72.3, -83.8, -20.0 and -71.7 ps at SS for slices 0 to 5), but the paths
+from them now met hold, and the worst hold was at the ring stations' inputs from the
+``ring_in`` ports (-11.4 ps). The hold gained 64.6 ps, and the setup TNS grew by about
+4 ns: besides the egress clock gates' enables (-120.9 ps), the dealer's slot registers
+of slices 3 to 5 now miss by up to 65.2 ps.
