@@ -144,4 +144,4 @@ The slices still saw ``clk`` early against the mean of the top's registers after
 from them now met hold, and the worst hold was at the ring stations' inputs from the
 ``ring_in`` ports (-11.4 ps). The hold gained 64.6 ps, and the setup TNS grew by about
 4 ns: besides the egress clock gates' enables (-120.9 ps), the dealer's slot registers
-of slices 3 to 5 now miss by up to 65.2 ps.
+3 to 5 now miss by up to 65.2 ps.
