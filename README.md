@@ -25,13 +25,16 @@ gate-level simulation, clock slew, output hold and recovery among them, and miss
 at SS by 168.6 ps on 45 endpoints (the drain's search into the offset SRAM's read
 address), hold at FF by 6.1 ps on one endpoint, port register skew, data slew on 31 pins
 at SS, static IR (1.75%) and routing by one short on M4. Its scan shift simulation passes.
-The top was built again on that slice, balanced against the mean clock arrival at the
-slice's registers, and routed clean (runs record Top on the slice of the 24 um table
-channel). Its sign-off run passes gate-level simulation, LVS and routing, and misses
-setup by 101.5 ps (`m0_axis_tready` into the egress clock gates), hold by 76.0 ps (the
-west slices' outputs, whose clock comes 88 ps early after routing), static IR (4.16%),
-clock slew and port skew, and DRC by 18 V8 vias. The SRAM
-figures are estimates, because the platform's macros have a typical view only.
+`make signoff` has run end to end from a clean clone of commit 7963dc0 (runs record
+Top hold repair at global route). It built the slice of record again, with the same
+sign-off figures, and a top whose hold repair at global route now covers the paths from
+the slices' outputs and every register. The top was routed clean, and its sign-off run
+passes gate-level simulation, LVS and routing. It misses setup by 121.5 ps (each egress
+port's `tready` into the egress clock gates, and the dealer's slot registers), output
+setup by 17.3 ps on two bits, hold by 12.6 ps on three ring inputs (76.0 ps on the slices'
+outputs in the run before), static IR (4.16%), data slew on 64 pins, clock slew and port
+skew, and DRC by 18 V8 vias. The SRAM figures are estimates, because the platform's
+macros have a typical view only.
 
 ## Targets and results
 
@@ -56,18 +59,18 @@ placed slice's abstract.
 | Slice scan chains | four, stitched by location | 983 and three of 984 flops, and the shift simulation passes (it failed on chain 0 with the models' zero clock-to-output delays) | `scripts/scan_shift.sh` of commit 0afb7ab on the routed slices of commits b0694bc and 449d224 (runs record Reset bound and scan shift of the slice in the shift mode) |
 | Top scan chains | 16, chains 0 to 7 through the rows of slices | two of 2,949 and six of 2,952 flops through three slices each, and seven of 1,273 and 84 flops of the top, 32,605 in all, and the shift simulation passes | `make top-scan-shift` on the routed top of commit 36cb32d with the slice of the 24 um table channel |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
-| Top setup and hold, extracted | not negative | -104.1 ps setup at SS, -76.0 ps hold, on the views of the slice of the 24 um table channel | `make top-final`, commit 36cb32d |
+| Top setup and hold, extracted | not negative | -120.9 ps setup at SS (TNS -7,093.9 ps), -11.4 ps hold, on the views of the slice of the 24 um table channel | `make top-final` in `make signoff`, clean clone of commit 7963dc0 |
 | Slice sign-off setup and hold | not negative | -168.6 ps setup at SS (45 endpoints, the drain's search into the offset SRAM's read address), met at TT and FF, -6.1 ps hold at FF (one endpoint), output hold and recovery met | `signoff run signoff/shp_slice.toml`, slice of the 24 um table channel (commit 91241d9), SIGNOFF OPEN, 23 passed |
 | Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 41.9 ps slew at TT, 77.2 ps skew at SS on 3 of 326 port registers | same run |
 | Slice static IR drop | at most 1.0% | 1.61% VDD, 1.75% VSS at 70.1 mW, fed at the M8 crossings of both M5 strap sets | same run |
 | Slice DRC, LVS, routing | clean | drc and LVS pass (LVS by tracing, no device extraction on ASAP7); one M4 short left by the router at a staging SRAM's pin edge | same run |
-| Top sign-off setup and hold | not negative | -101.5 ps setup at SS (m0_axis_tready into the egress clock gates' enables), -76.0 ps hold at SS (outputs of the west slices into the lane stations); gate-level simulation passes in all 24 runs | `signoff run signoff/shp_top.toml` on the top of commit 36cb32d, SIGNOFF FAIL: 21 passed, the failures being 18 V8 vias, new figures of listed items and 28 rows under which nothing failed any more; the rows now follow this run |
-| Top static IR drop | at most 2% | 3.49% VDD, 4.16% VSS at 453.1 mW, bumps as 16 um pads on M9 strap pairs | same run |
+| Top sign-off setup and hold | not negative | -121.5 ps setup at SS (m1_axis_tready into the egress clock gates' enables, 298 endpoints), -17.3 ps output setup (two tdata bits), -12.6 ps hold at SS and -5.7 ps at FF (ring inputs into the first ring stations); gate-level simulation passes in all 24 runs | `signoff run signoff/shp_top.toml -j 8` in `make signoff`, clean clone of commit 7963dc0, SIGNOFF FAIL: 21 passed, failed on the new figures of slack, electrical and the recorded figures; the pending rows now follow this run |
+| Top static IR drop | at most 2% | 3.49% VDD, 4.16% VSS at 455.1 mW, bumps as 16 um pads on M9 strap pairs | same run |
 | Top DRC, LVS, routing | clean | LVS and routing pass; drc on 360 of 1,800 windows finds 18 V8 vias that reach 4 nm past a strap edge at x = 384.432 um | same run |
 | Utilization, routed | slice 54% at the start, top not given | slice 61.7%, top 72.2% of cells and macros over the core | `scripts/check_utilization.tcl` on both routed databases (slice 449d224, top 36cb32d) |
 | Flat timing, both levels extracted | not negative | -168.6 ps setup at SS (inside the slice), -75.7 ps hold at SS and -46.2 ps at FF (outputs of the west slices into the lane stations) | `make flat-timing` on the sign-off runs of commits 91241d9 (slice) and 36cb32d (top) |
 | Slice port slack, flat against alone | at most 20 ps worse | 858 problems in 2,600 comparisons, worst the hold of out_dest[4] at u_slice_0, 156.0 ps worse flat | `make port-slack` on the same runs |
-| Top routing | clean | 0 violations after 10 passes of the detailed router | `make top-route`, commit 36cb32d |
+| Top routing | clean | 0 violations after 12 passes of the detailed router, 1,097,787 um of wire | `make top-route` in `make signoff`, clean clone of commit 7963dc0 |
 | SLVT share | at most 35% | 20.4% placed and 21.6% routed in the slice, 7.7% in the top, of cells without taps | `scripts/check_vt_share.tcl` on the slice of 449d224 and `make top-place` (85f977c) |
 
 The run table and the records of the runs are in `runs/`.
@@ -147,7 +150,8 @@ column, repairs on extracted parasitics and routes the slice again), and `make s
 Liberty for each corner, in a session a corner, for the top's sign-off. `make
 ir-sources` writes the IR feed points of both levels into `signoff/`. `make signoff`
 builds both levels to GDS from a clean checkout and runs both sign-off runs and the
-project's own checks. It has not been run end to end yet.
+project's own checks, about 5 h 30 min on 15 cores (runs record Top hold repair at global
+route).
 
 `make top-cts` stitches the top's own chains (`flow/scripts/top_scan_chains.tcl`) and
 builds its clock tree, balanced against the slices' clock latency from their views.
