@@ -48,12 +48,12 @@ too. With it, hold at global route was -1.0 ps, setup -115.1 ps and TNS -1,116.8
 The margin of the paths from the slices follows from the routed top of commit 36cb32d.
 After detailed routing the slices saw ``clk`` earlier against the mean of the top's
 registers than at global route: by 38 to 42 ps at ``u_slice_2`` and ``u_slice_5`` and by
-18 ps at ``u_slice_4``, at SS and at FF. Their arrivals against the top's mean at SS were:
+18 ps at ``u_slice_4``, at SS and at FF. After the clock tree the six slices had been
+-14 to -2 ps from the top's mean at SS, and later they were:
 
 =============== ======== ======== ======== ======== ======== ========
 Stage           slice 0  slice 1  slice 2  slice 3  slice 4  slice 5
 =============== ======== ======== ======== ======== ======== ========
-clock tree      -14 to -2 ps over the six slices
 global route    -88      -32      -0.7     -87      -3       0
 final           -88      -29      -38      -87      -21      -38
 =============== ======== ======== ======== ======== ======== ========

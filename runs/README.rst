@@ -91,6 +91,14 @@ e02e597+   slice    HB hold cells freed          clock tree      -72.4    -986.6
 36cb32d    top      slice of 24 um channel       final           -104.1   -3,059     -76.0                     extracted
 82c63fc    top      slice of 24 um channel       sign-off        -101.5   -3,019     -76.0            18    FAIL on stale rows, 453.1 mW
 82c63fc    flat     sign-off runs of both levels flat in sta     -168.6   -22,356    -75.7                     858 port slack problems
+dbb3e0f    top      slice outputs in hold repair global route                         -43.5                     6,447 port hold buffers
+dbb3e0f+   top      every endpoint after ports   global route    -115.1   -1,117     -1.0                      2,313 more hold buffers
+7963dc0    slice    clean rebuild                sign-off        -168.6   -3,191     -6.1             1     OPEN, the slice of record again
+7963dc0    top      clean rebuild                clock tree      -150.0   -978.6     -1.8                      6,695 hold buffers
+7963dc0    top      clean rebuild                global route    -114.0   -1,382     -17.4   0                 15,438 hold buffers, 3 phases
+7963dc0    top      clean rebuild                detailed route                                       0     12 passes, 67 min
+7963dc0    top      clean rebuild                final           -120.9   -7,094     -11.4                     extracted
+7963dc0    top      clean rebuild                sign-off        -121.5   -7,082     -12.6            18    FAIL on new figures, 455.1 mW
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -115,3 +123,4 @@ Records
 * Reset bound and scan shift of the slice in the shift mode: ``2026-12-25-shift-checks.rst``
 * Slice with a 24 um table channel: ``2026-12-25-table-channel.rst``
 * Top on the slice of the 24 um table channel: ``2026-12-25-top-table-channel.rst``
+* Top hold repair at global route and the clean rebuild: ``2026-12-25-top-hold-repair.rst``
