@@ -57,7 +57,7 @@ placed slice's abstract.
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
 | Slice scan chains | four, stitched by location | 983 and three of 984 flops, and the shift simulation passes (it failed on chain 0 with the models' zero clock-to-output delays) | `scripts/scan_shift.sh` of commit 0afb7ab on the routed slices of commits b0694bc and 449d224 (runs record Reset bound and scan shift of the slice in the shift mode) |
-| Top scan chains | 16, chains 0 to 7 through the rows of slices | two of 2,949 and six of 2,952 flops through three slices each, and seven of 1,273 and 84 flops of the top, 32,605 in all, and the shift simulation passes | `make top-scan-shift` on the routed top of commit 36cb32d with the slice of the 24 um table channel |
+| Top scan chains | 16, chains 0 to 7 through the rows of slices | two of 2,949 and six of 2,952 flops through three slices each, and seven of 1,273 and 84 flops of the top, 32,605 in all, and the shift simulation passes | `make top-scan-shift` in `make signoff`, clean clone of commit 7963dc0 |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commit 93afb0f |
 | Top setup and hold, extracted | not negative | -120.9 ps setup at SS (TNS -7,093.9 ps), -11.4 ps hold, on the views of the slice of the 24 um table channel | `make top-final` in `make signoff`, clean clone of commit 7963dc0 |
 | Slice sign-off setup and hold | not negative | -168.6 ps setup at SS (45 endpoints, the drain's search into the offset SRAM's read address), met at TT and FF, -6.1 ps hold at FF (one endpoint), output hold and recovery met | `signoff run signoff/shp_slice.toml`, slice of the 24 um table channel (commit 91241d9), SIGNOFF OPEN, 23 passed |
@@ -67,11 +67,11 @@ placed slice's abstract.
 | Top sign-off setup and hold | not negative | -121.5 ps setup at SS (m1_axis_tready into the egress clock gates' enables, 298 endpoints), -17.3 ps output setup (two tdata bits), -12.6 ps hold at SS and -5.7 ps at FF (ring inputs into the first ring stations); gate-level simulation passes in all 24 runs | `signoff run signoff/shp_top.toml -j 8` in `make signoff`, clean clone of commit 7963dc0, SIGNOFF FAIL: 21 passed, failed on the new figures of slack, electrical and the recorded figures; the pending rows now follow this run |
 | Top static IR drop | at most 2% | 3.49% VDD, 4.16% VSS at 455.1 mW, bumps as 16 um pads on M9 strap pairs | same run |
 | Top DRC, LVS, routing | clean | LVS and routing pass; drc on 360 of 1,800 windows finds 18 V8 vias that reach 4 nm past a strap edge at x = 384.432 um | same run |
-| Utilization, routed | slice 54% at the start, top not given | slice 61.7%, top 72.2% of cells and macros over the core | `scripts/check_utilization.tcl` on both routed databases (slice 449d224, top 36cb32d) |
-| Flat timing, both levels extracted | not negative | -168.6 ps setup at SS (inside the slice), -75.7 ps hold at SS and -46.2 ps at FF (outputs of the west slices into the lane stations) | `make flat-timing` on the sign-off runs of commits 91241d9 (slice) and 36cb32d (top) |
-| Slice port slack, flat against alone | at most 20 ps worse | 858 problems in 2,600 comparisons, worst the hold of out_dest[4] at u_slice_0, 156.0 ps worse flat | `make port-slack` on the same runs |
+| Utilization, routed | slice 54% at the start, top not given | slice 61.7%, top 72.7% of cells and macros over the core | `make utilization` in `make signoff`, clean clone of commit 7963dc0 |
+| Flat timing, both levels extracted | not negative | -168.6 ps setup at SS (inside the slice), -44.6 ps hold at SS and -14.1 ps at FF in both modes (ring inputs into the first ring stations) | `make flat-timing` in `make signoff`, clean clone of commit 7963dc0 |
+| Slice port slack, flat against alone | at most 20 ps worse | 87 problems in 2,600 comparisons, worst the setup of scan_in[1] at u_slice_0, 118.4 ps worse flat, and the hold of out_dest[2] at u_slice_2, 118.2 ps worse | `make port-slack` in `make signoff`, same clone |
 | Top routing | clean | 0 violations after 12 passes of the detailed router, 1,097,787 um of wire | `make top-route` in `make signoff`, clean clone of commit 7963dc0 |
-| SLVT share | at most 35% | 20.4% placed and 21.6% routed in the slice, 7.7% in the top, of cells without taps | `scripts/check_vt_share.tcl` on the slice of 449d224 and `make top-place` (85f977c) |
+| SLVT share | at most 35% | 20.4% of the placed slice and 11.4% of the placed top, of cells without taps (21.6% in the routed slice of 449d224) | `make vt-check` in `make signoff`, clean clone of commit 7963dc0 |
 
 The run table and the records of the runs are in `runs/`.
 
@@ -150,7 +150,7 @@ column, repairs on extracted parasitics and routes the slice again), and `make s
 Liberty for each corner, in a session a corner, for the top's sign-off. `make
 ir-sources` writes the IR feed points of both levels into `signoff/`. `make signoff`
 builds both levels to GDS from a clean checkout and runs both sign-off runs and the
-project's own checks, about 5 h 30 min on 15 cores (runs record Top hold repair at global
+project's own checks, in 5 h 50 min on 15 cores (runs record Top hold repair at global
 route).
 
 `make top-cts` stitches the top's own chains (`flow/scripts/top_scan_chains.tcl`) and
