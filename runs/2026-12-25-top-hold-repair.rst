@@ -145,3 +145,72 @@ from them now met hold, and the worst hold was at the ring stations' inputs from
 ``ring_in`` ports (-11.4 ps). The hold gained 64.6 ps, and the setup TNS grew by about
 4 ns: besides the egress clock gates' enables (-120.9 ps), the dealer's slot registers
 3 to 5 now miss by up to 65.2 ps.
+
+Sign-off run of the top and the project's checks
+------------------------------------------------
+
+The top's sign-off run (``-j 8``) took 48 minutes, most of it in the DRC deck::
+
+    SIGNOFF FAIL shp_top (not signed off): 21 passed; failed: slack, electrical, record;
+    open: ir, drc, clocks, levels, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+=============================== ============================ =============================
+Item                            top of 36cb32d               top of 7963dc0
+=============================== ============================ =============================
+setup at SS                     -101.5 ps, 206 endpoints     -121.5 ps, 298 endpoints
+output setup at SS              met                          -17.3 ps, 2 endpoints
+hold at SS                      -76.0 ps, 538 endpoints      -12.6 ps, 3 endpoints
+hold at FF                      -46.3 ps, 783 endpoints      -5.7 ps, 4 endpoints
+data slew at SS                 24 pins, worst 375 ps        64 pins, worst 657 ps
+data slew at FF                 met                          19 pins, worst 591 ps
+clock slew at TT                163.5 ps                     167.1 ps
+port register skew at SS        58.3 ps, 92 registers        58.1 ps, 109 registers
+static IR, VDD and VSS          3.49% and 4.16%              3.49% and 4.16%
+drc                             18 V8 vias                   18 V8 vias
+gate-level simulation, LVS,     pass                         pass
+routing
+power                           453.1 mW                     455.1 mW
+=============================== ============================ =============================
+
+The record item failed because ``runs/signoff.csv`` still held the figures of the run
+before. The worst data slew is at ``port_hold47393/A``, a hold buffer of the port phase
+at (10.1, 186.0) um whose driver ``place37196`` lies at (3.4, 50.2) um. The hold phases
+at global route run after the stage's slew repair, and nothing repairs slew after them.
+
+The project's own checks then ran in the same ``make signoff``:
+
+=============================== ================================================= ======
+Check                           figure                                            result
+=============================== ================================================= ======
+slice scan shift                4 chains of 983 and 984 flops                     pass
+top scan shift                  16 chains, 32,605 flops                           pass
+SLVT share, placed              slice 20.4%, top 11.4%                            pass
+flat timing                     setup -168.6 ps at SS (inside the slice), hold    fail
+                                -44.6 ps at SS and -14.1 ps at FF
+port slack against alone        87 problems in 2,600 comparisons (858 before)     fail
+utilization                     slice 61.7% against 54% +/- 2, top 72.7% with no  fail
+                                target
+=============================== ================================================= ======
+
+The flat hold misses are the ring inputs of the top's sign-off run, 32 ps worse: the
+flat run counts the input delays from a clock arrival of 612.0 ps, and the top's sign-off
+run from 644.0 ps. Both take the mean arrival from the SDC's helper, which in the flat
+netlist also sees the slices' registers; that was read from the reports and not traced
+further. The port comparison's worst are the setup of ``scan_in[1]`` at ``u_slice_0``
+(177.4 ps flat, 295.8 ps alone) and the hold of ``out_dest[2]`` at ``u_slice_2`` (71.2 ps
+flat, 189.3 ps alone). Only one of its problems is below zero, the hold of ``rst_n`` at
+``u_slice_4`` at FF (-12.4 ps flat).
+
+``make signoff`` ended at 23:03 UTC, 5 h 50 min after its start, and failed, as its misses
+require. Every step ran. A second sign-off run of the top with ``--record`` wrote the new
+figures to ``runs/signoff.csv``.
+
+Not done
+--------
+
+* Slew repair after the hold phases at global route, and a post-route repair stage on
+  the top (the ECO trial above).
+* The ring inputs' hold after routing, and the difference between the flat run's and the
+  sign-off run's reference arrival.
+* The dealer's slot registers' setup since the hold repair, and the output setup of two
+  ``m0_axis_tdata`` bits. Neither path was analysed.
