@@ -15,7 +15,8 @@ row as placed and the south row mirrored, with the stations in the spine, the de
 ingress at the west end and the egress at the east end (`make top-picture`, commit
 85f977c). The placed slice is in `doc/images/slice_placed.png`, the routed slice of the frozen
 RTL in `doc/images/slice_routed.png` (`make slice-picture-routed`, commit 309e1e2), and
-the routed top in `doc/images/top_routed.png` (`make top-picture-routed`, commit 2af1cf2).
+the routed top in `doc/images/top_routed.png` (`scripts/layout_png.py` as in `make
+top-picture-routed`, on the routed top of the clean rebuild of commit 7963dc0).
 
 The design is not signed off. Both levels have been routed to GDS with full sign-off runs,
 and every miss of the latest runs stands with its figure in `signoff/pending`. The slice
