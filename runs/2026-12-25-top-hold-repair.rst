@@ -202,8 +202,8 @@ flat, 189.3 ps alone). Only one of its problems is below zero, the hold of ``rst
 ``u_slice_4`` at FF (-12.4 ps flat).
 
 ``make signoff`` ended at 23:03 UTC, 5 h 50 min after its start, and failed, as its misses
-require. Every step ran. A second sign-off run of the top with ``--record`` wrote the new
-figures to ``runs/signoff.csv``.
+require. Every step ran. A second sign-off run of the top, ``signoff run signoff/shp_top.toml -j 8 --record``,
+in the same clone gave the same figures and wrote them to ``runs/signoff.csv``.
 
 Not done
 --------
@@ -214,3 +214,10 @@ Not done
   sign-off run's reference arrival.
 * The dealer's slot registers' setup since the hold repair, and the output setup of two
   ``m0_axis_tdata`` bits. Neither path was analysed.
+
+After both runs, ``make top-picture-routed`` was started in that clone without
+``TOP_SLICE_ODB``. It took the slice's abstract from the clock tree stage, as the
+default is, and began to build the top again from synthesis; it was stopped in global
+placement. The top's routed and final results, from which the sign-off runs and the
+picture came, were not written by it, but the clone's top stages up to placement are no
+longer those of ``make signoff``.

@@ -19,16 +19,16 @@ shp_top,bench_ingress_latency_cycles,3
 shp_top,bench_ring_latency_cycles,2
 shp_top,bench_rows_per_cycle,5.278
 shp_top,bench_stalled_rows_per_cycle,5.277
-shp_top,cell_area_um2,7529.55
+shp_top,cell_area_um2,8450.67
 shp_top,core_area_um2,175841
 shp_top,die_area_um2,176751
 shp_top,excepted_endpoints,458
 shp_top,exceptions,23
-shp_top,hold_slack_ns,-0.076005
+shp_top,hold_slack_ns,-0.012604
 shp_top,max_delays_ns,0.943
 shp_top,period_ns,0.943
-shp_top,power_mw,453.072
-shp_top,setup_slack_ns,-0.101459
+shp_top,power_mw,455.124
+shp_top,setup_slack_ns,-0.12149
 shp_top,synth_cells,33505
 shp_top,timed_endpoints,41243
-shp_top,wire_length_um,1.06339e+06
+shp_top,wire_length_um,1.09779e+06
