@@ -194,9 +194,9 @@ utilization                     slice 61.7% against 54% +/- 2, top 72.7% with no
 
 The flat hold misses are the ring inputs of the top's sign-off run, 32 ps worse: the
 flat run counts the input delays from a clock arrival of 612.0 ps, and the top's sign-off
-run from 644.0 ps. Both take the mean arrival from the SDC's helper, which in the flat
-netlist also sees the slices' registers; that was read from the reports and not traced
-further. The port comparison's worst are the setup of ``scan_in[1]`` at ``u_slice_0``
+run from 644.0 ps. Both take the mean arrival from the SDC procedure
+``at_mean_arrival``, which in the flat netlist also sees the slices' registers; that was
+read from the reports and not traced further. The port comparison's worst are the setup of ``scan_in[1]`` at ``u_slice_0``
 (177.4 ps flat, 295.8 ps alone) and the hold of ``out_dest[2]`` at ``u_slice_2`` (71.2 ps
 flat, 189.3 ps alone). Only one of its problems is below zero, the hold of ``rst_n`` at
 ``u_slice_4`` at FF (-12.4 ps flat).
