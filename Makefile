@@ -276,16 +276,25 @@ flat-standin:
 
 # Every level from its sources to GDS, the sign-off run of each, and the project's own
 # checks. Each step runs even when one before it fails, and the target fails if any did.
+# The slice's sign-off run and its scan shift run beside the top's build, with their
+# output kept in build/signoff_slice.log and printed once the top is built.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the two sign-off runs.
+SIGNOFF_RECORD ?=
 .PHONY: signoff
 signoff:
-	@status=0; \
-	step() { echo "== $$*"; "$$@" || { echo "== failed: $$*"; status=1; }; }; \
+	@status=0; mkdir -p build; rm -f build/signoff_slice.status; \
+	step() { echo "== $$(date -u '+%F %T') $$*"; "$$@" || { echo "== failed: $$*"; status=1; }; }; \
 	step $(MAKE) --no-print-directory slice-views; \
-	step $(SIGNOFF) run signoff/shp_slice.toml -j $(SIGNOFF_JOBS); \
+	{ step $(SIGNOFF) run signoff/shp_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
+	  step $(MAKE) --no-print-directory slice-scan-shift; \
+	  echo $$status > build/signoff_slice.status; } > build/signoff_slice.log 2>&1 & slice_job=$$!; \
 	step $(MAKE) --no-print-directory top-abstract TOP_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb; \
 	step $(MAKE) --no-print-directory top-gds; \
-	step $(SIGNOFF) run signoff/shp_top.toml -j $(SIGNOFF_JOBS); \
-	for check in slice-scan-shift top-scan-shift vt-check flat-timing port-slack utilization; do \
+	wait $$slice_job; cat build/signoff_slice.log; \
+	[ "$$(cat build/signoff_slice.status 2>/dev/null)" = 0 ] || { echo "== failed: slice sign-off or scan shift"; status=1; }; \
+	step $(SIGNOFF) run signoff/shp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
+	for check in top-scan-shift vt-check flat-timing port-slack utilization; do \
 	  step $(MAKE) --no-print-directory $$check; \
 	done; \
+	echo "== $$(date -u '+%F %T') end"; \
 	exit $$status
