@@ -43,8 +43,10 @@ set_input_delay {*}$outside -max $budget_out_ready_max [get_ports out_ready]
 set_input_delay {*}$outside -min $budget_input_min [get_ports out_ready]
 
 # configuration and reset
-set_input_delay {*}$outside -max $budget_input_max [get_ports {rst_n cfg_*}]
-set_input_delay {*}$outside -min $budget_input_min [get_ports {rst_n cfg_*}]
+set_input_delay {*}$outside -max $budget_input_max [get_ports cfg_*]
+set_input_delay {*}$outside -min $budget_input_min [get_ports cfg_*]
+set_input_delay {*}$outside -max $budget_rst_n_max [get_ports rst_n]
+set_input_delay {*}$outside -min $budget_input_min [get_ports rst_n]
 
 # reset register
 # rst_n presets the reset register at once, and D takes rst_n for the release one edge

@@ -26,6 +26,16 @@ set budget_output_max 566
 # which leaves the slice about 610 ps for that fanout after the driver and uncertainty.
 set budget_out_ready_max 250
 
+# rst_n
+# It comes from the top's column reset stage, a register placed in the spine at the
+# middle of its column, under the slices' reset pins, so its outside share is 108 ps
+# derived as for a station, and 250 ps with margin. The path into the reset register's
+# preset is asynchronous and bounded with the clock latency left out at the capture end
+# only, so the register clock's insertion delay (345 ps at SS in the sign-off run of commit
+# e158385) comes on top of the outside share there, and with 566 ps it missed the 943 ps
+# bound by 30.2 ps.
+set budget_rst_n_max 250
+
 # hold
 # The shortest path is a station register at FF behind a short wire, 33 ps of clock to QN,
 # 31 ps with the early derate, less 30 ps of skew, which rounds to zero. A station captures

@@ -275,14 +275,19 @@ to output, 9 ps of wire resistance, 4 ps of derate and 30 ps of port register sk
 slice has 377 ps for a path from its pin to a register, which needs about 130 ps.
 ``out_ready`` is the only input that is not registered at the pin. It drives the enables of
 the lane registers, and its source is the lane station's registered ready, so its outside
-share is cut to 250 ps and the slice keeps about 610 ps for that fanout.
+share is cut to 250 ps and the slice keeps about 610 ps for that fanout. ``rst_n`` comes
+from the column's reset stage, which stands in the spine at the middle of its column under
+the two slices' reset pins, so its outside share is cut to 250 ps as well. Its path into
+the slice's reset register is asynchronous and bounded by one period with the clock
+latency left out at the capture end, so the slice's insertion delay comes on top of the
+outside share there.
 
 =============================================== ========== ================ ================ ========= ====
 Ports                                           Mode       Input ns         Output ns        Driver    Load
 =============================================== ========== ================ ================ ========= ====
 ``in_valid``, ``in_close``, ``in_row``,         func       0.0 to 0.566                      BUFx4     14 fF
-``cfg_*``, ``rst_n``
-``out_ready``                                   func       0.0 to 0.250                      BUFx4     14 fF
+``cfg_*``
+``out_ready``, ``rst_n``                        func       0.0 to 0.250                      BUFx4     14 fF
 ``in_ready``, ``out_*``, ``stat_*``             func                        -0.040 to 0.566            14 fF
 ``scan_*``                                      both       40% of period    40% of period    BUFx4     32 fF
 every other port                                shift      0.0 to 4.0       -0.040 to 4.0    BUFx4     14 fF

@@ -32,6 +32,13 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 14.0
 
 [[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 14.0
+
+[[timing.port]]
 name = ["scan_*"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]

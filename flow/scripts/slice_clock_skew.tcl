@@ -7,8 +7,11 @@
 # the driver there. Then every leaf whose registers are early by more than a delay buffer
 # gets delay buffers in front of it, and where all leaves of a gate need them they go in
 # front of the gate, which keeps time for its enable. The target is the mean register
-# clock as the branches left it. The leaves of the port registers and SRAM pins, which the
-# rounds above settled, keep theirs.
+# clock as the branches left it. The SRAM pins' leaves keep the arrival that the rounds
+# above set. The port registers' leaves take delay buffers too, in front of their leaf
+# buffer: the rounds set them to the median of the registers, and the buffers here then
+# raise the mean, which left the 12 registers of port_clock_4 55.7 ps before it at SS in
+# the sign-off run of commit e158385 (at most 47.15 ps allowed).
 set skew_block [ord::get_db_block]
 set skew_step 25.0
 
@@ -149,12 +152,18 @@ for { set round 1 } { $round <= 3 } { incr round } {
 
 # Delay buffers for early leaves, in front of the gate where all its leaves need them
 set counts {}
+set port_counts {}
 dict for {net members} $leaves {
   set driver [slice_net_driver [$skew_block findNet $net]]
-  if { $driver ne "" && [regexp {^(port_clock|sram_clock)} [[$driver getInst] getName]] } {
+  set count [expr { max(0, int(($target - [skew_mean $members]) / $skew_step)) }]
+  if { $driver ne "" && [string match port_clock_buffer* [[$driver getInst] getName]] } {
+    dict set port_counts [[$driver getInst] getName] $count
     continue
   }
-  dict set counts $net [expr { max(0, int(($target - [skew_mean $members]) / $skew_step)) }]
+  if { $driver ne "" && [string match sram_clock* [[$driver getInst] getName]] } {
+    continue
+  }
+  dict set counts $net $count
 }
 set gate_leaves {}
 dict for {net count} $counts {
@@ -194,8 +203,22 @@ dict for {net count} $counts {
   incr leaf_buffers $count
   incr leaf_nets
 }
-puts [format "slice_clock_skew: %d delay buffers in front of clock gates, %d on %d leaf nets, to %.1f ps at SS" \
-  $gate_buffers $leaf_buffers $leaf_nets $target]
+set port_buffers 0
+set port_leaves 0
+dict for {name count} $port_counts {
+  if { $count < 1 } {
+    continue
+  }
+  set input [get_pins "$name/A"]
+  for { set i 0 } { $i < $count } { incr i } {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects $input]] \
+      -load_pins $input -buffer_name port_clock_delay -net_name port_clock_delayed
+  }
+  incr port_buffers $count
+  incr port_leaves
+}
+puts [format "slice_clock_skew: %d delay buffers in front of clock gates, %d on %d leaf nets, %d in front of %d port leaves, to %.1f ps at SS" \
+  $gate_buffers $leaf_buffers $leaf_nets $port_buffers $port_leaves $target]
 
 # The new buffers stand on their drivers until legalized, and global route then found
 # those spots congested (GRT-0116 in the repair's route).
@@ -213,6 +236,18 @@ dict for {net members} $leaves {
 set times [lsort -real [lmap member $all { lindex $member 1 }]]
 puts [format "slice_clock_skew: after, mean %.1f ps, %.1f to %.1f ps at SS" \
   [skew_mean $all] [lindex $times 0] [lindex $times end]]
+set port_times {}
+dict for {net members} $leaves {
+  set driver [slice_net_driver [$skew_block findNet $net]]
+  if { $driver ne "" && [string match port_clock_buffer* [[$driver getInst] getName]] } {
+    lappend port_times {*}[lmap member $members { lindex $member 1 }]
+  }
+}
+if { [llength $port_times] } {
+  set port_times [lsort -real $port_times]
+  puts [format "slice_clock_skew: after, %d port registers from %.1f to %.1f ps at SS" \
+    [llength $port_times] [lindex $port_times 0] [lindex $port_times end]]
+}
 
 # A tree buffer whose only load was a gate that moved drives nothing now, and global
 # route leaves its net without a guide, so that the detailed router stops at its driver

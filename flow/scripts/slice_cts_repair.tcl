@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 set scripts [file dirname [info script]]
 
 source [file join $scripts slice_clock_leaves.tcl]
+source [file join $scripts slice_clock_sinks.tcl]
 source [file join $scripts slice_scan_chains.tcl]
 source [file join $scripts slice_clock_balance.tcl]
 source [file join $scripts slice_clock_skew.tcl]

@@ -203,3 +203,38 @@ for { set column 0 } { $column < $columns } { incr column } {
   fence ring_$column [list $x1 [expr { $ring_mid - $ring_band / 2 }] $x2 [expr { $ring_mid + $ring_band / 2 }]] \
     [dict get $ring $column]
 }
+
+# column reset stages: the stage of each column drives rst_n of the column's two slices,
+# whose reset pins face each other across the spine at the middle of the slice's pin edge.
+# Placed by timing, the three stages sat together in the middle of the spine, 135 um to
+# 175 um from the pins of the outer columns (top of commit e158385 at its tree stage), so
+# each stage and the repeaters between it and the pins stand in a small fence beside the
+# ring band, under the pins. The slice's budget for rst_n rests on it.
+set reset_width 4.32
+set reset_height 1.08
+for { set column 0 } { $column < $columns } { incr column } {
+  set pin [[lindex $slices $column] findITerm rst_n]
+  set net [$pin getNet]
+  set flop [flop_driving $net]
+  if { $flop eq "NULL" } {
+    error "top_place: no register drives rst_n of [[lindex $slices $column] getName]"
+  }
+  set members [list $flop]
+  for { set inst [driver_of $net] } { $inst ne "NULL" && $inst ne $flop } { set inst [driver_of $input] } {
+    lappend members $inst
+    set input NULL
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq "NULL" } {
+      break
+    }
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set pin_x [ord::dbu_to_microns $pin_x]
+  set y1 [expr { $ring_mid + $ring_band / 2 }]
+  fence reset_$column [list [expr { $pin_x - $reset_width / 2 }] $y1 [expr { $pin_x + $reset_width / 2 }] \
+    [expr { $y1 + $reset_height }]] $members
+}
