@@ -64,5 +64,24 @@ foreach inst [$block getInsts] {
 }
 puts "slice_cts_setup: $scan_ties scan tie cells taken off"
 
+# clock gates sized for their trees
+# The RTL instantiates ICGx1. Driving its tree's first buffers, the scatter's delay-line
+# gate gave 143 ps of slew and 85 ps of delay at SS, which made that domain late against
+# the lane that it feeds (sign-off of commit e158385), and a late gate can be fed from no
+# higher than the root. Every gate takes ICGx4 before the tree is built.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gates 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" } {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "slice_cts_setup: $gates clock gates sized to ICGx4"
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
 # tree built for M5 wires, the layer that carries the clock after global route
 set_wire_rc -clock -layer M5
