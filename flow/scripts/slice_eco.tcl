@@ -21,27 +21,13 @@ proc eco_report { label } {
 }
 
 # The routed wires are extracted in a session of their own ahead of this one
-# (slice_eco_extract.tcl), since an extraction drops the router's patches from the
-# database and the incremental route below would then route the whole slice again.
+# (slice_eco_extract.tcl).
 eco_parasitics [file join $::env(RESULTS_DIR) 5_eco_before.spef]
 
-# cells and nets as routed
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
+# cells as routed
 array set routed_master {}
 foreach inst [$block getInsts] {
   set routed_master([$inst getName]) [[$inst getMaster] getName]
-}
-array set routed_pins {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} } {
-    set routed_pins([$net getName]) [net_pins $net]
-  }
 }
 
 remove_fillers
@@ -192,83 +178,22 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# wires of every net on a new or resized cell, and of every net whose pins changed
-proc eco_net_wires { nets } {
-  set count 0
-  foreach net $nets {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-set changed {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" } {
-      dict set changed [$net getName] $net
-    }
-  }
-}
+# Every signal wire is taken off and the slice is routed again on its guides. A route of
+# the changed nets alone stopped on DRT-1231 at flops that the ECO left alone, and two
+# restarts in the same session left 152 violations (slice of commit e158385), while its
+# passes took as long as those of a whole route.
+set signal_wires 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net getSigType] ni {POWER GROUND} && ![dict exists $changed $name]
-       && (![info exists routed_pins($name)] || $routed_pins($name) ne [net_pins $net]) } {
-    dict set changed $name $net
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr signal_wires
   }
 }
-puts "slice_eco: [eco_net_wires [dict values $changed]] wires taken off [dict size $changed] nets"
+puts "slice_eco: wires taken off $signal_wires nets"
 set_case_analysis 0 [get_ports scan_en]
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# The detailed router can stop on a pin without an access point (DRT-1231) on a net that
-# the ECO did not touch. Its error gives only the message's number, so the pins are read
-# from its messages (with their brackets escaped), the wires of their nets are taken off
-# as well, and the route starts again.
-proc eco_message_pin { name } {
-  set slash [string last / $name]
-  if { $slash < 1 } {
-    return NULL
-  }
-  foreach inst_name [list [string range $name 0 [expr { $slash - 1 }]] \
-                       [string map {\\ ""} [string range $name 0 [expr { $slash - 1 }]]]] {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if { $inst ne "NULL" } {
-      return [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
-    }
-  }
-  return NULL
-}
-
-set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-for { set attempt 0 } { 1 } { incr attempt } {
-  set messages ""
-  set failed [catch {
-    tee -variable messages [list detailed_route -output_drc $drc_report \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  } error_text]
-  if { !$failed } {
-    break
-  }
-  set nets {}
-  foreach { line name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
-    set iterm [eco_message_pin $name]
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-      lappend nets [$iterm getNet]
-    }
-  }
-  set count [eco_net_wires $nets]
-  if { $attempt >= 2 || $count == 0 } {
-    error $error_text
-  }
-  puts "slice_eco: DRT-1231 on [llength $nets] pins, $count more wires taken off, routing again"
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # fill and supplies of the new cells
 filler_placement $::env(FILL_CELLS)
