@@ -203,7 +203,10 @@ check_placement
 # The database is written ahead of the extraction, which drops the router's patches
 # (16,427 M2 minimum-area misses in a sign-off run of a database written after it).
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# scan_en stays free in the written constraints, as the flow leaves it
+unset_case_analysis [get_ports scan_en]
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+set_case_analysis 0 [get_ports scan_en]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
