@@ -196,6 +196,75 @@ puts [format "top_eco: hold repaired, %d port and slice buffers, worst setup %.1
 # slew and capacitance of the nets that the hold buffers lengthened
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
+
+# loads over the limit on the routed wires
+# The resizer plans its buffers on straight Steiner wires, so it leaves nets whose routed
+# wire detours, and it sees no limit at the slices' inputs, whose views carry none. A slow
+# driver gets a buffer at its side for the loads over 85% of the limit, and a fast driver
+# on a slow wire gets it beside the load nearest their centre.
+# Pins of the clock network are left to the tree, since a buffer there moves the latency
+# that the tree stage balanced.
+set slew_threshold [expr { 0.85 * [sta::max_slew_check_limit] }]
+set slow_loads {}
+set clock_loads 0
+foreach pin [get_pins -hierarchical *] {
+  if { [get_property $pin direction] eq "input" && [get_property $pin slew_max] > $slew_threshold } {
+    if { [sta::is_clock $pin] } {
+      incr clock_loads
+    } else {
+      dict lappend slow_loads [get_nets -of_objects $pin] $pin
+    }
+  }
+}
+
+proc pin_location { pin } {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set slew_buffers 0
+dict for { net loads } $slow_loads {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    puts "top_eco: [llength $loads] slow loads on [get_full_name $net], which no single cell drives, left as they are"
+    continue
+  }
+  set driver_slew [get_property $driver slew_max]
+  set worst 0
+  set x_sum 0
+  set y_sum 0
+  foreach load $loads {
+    set worst [expr { max($worst, [get_property $load slew_max]) }]
+    lassign [pin_location $load] x y
+    set x_sum [expr { $x_sum + $x }]
+    set y_sum [expr { $y_sum + $y }]
+  }
+  if { $driver_slew >= 0.5 * $worst } {
+    set side driver
+    set location [pin_location $driver]
+    set buffer_cell BUFx12f_ASAP7_75t_R
+  } else {
+    set side loads
+    set x_centre [expr { $x_sum / [llength $loads] }]
+    set y_centre [expr { $y_sum / [llength $loads] }]
+    set nearest ""
+    foreach load $loads {
+      lassign [pin_location $load] x y
+      set distance [expr { abs($x - $x_centre) + abs($y - $y_centre) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+        set location [list $x $y]
+      }
+    }
+    set buffer_cell BUFx6f_ASAP7_75t_R
+  }
+  puts [format "top_eco: %s by the %s of %s, %d loads up to %.1f ps, driver %.1f ps" \
+    $buffer_cell $side [get_full_name $net] [llength $loads] $worst $driver_slew]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location $location -buffer_name slew_buffer
+  incr slew_buffers
+}
+puts "top_eco: $slew_buffers buffers for loads over [format %.0f $slew_threshold] ps,\
+  $clock_loads clock pins over it left to the tree"
 set_case_analysis 0 [get_ports scan_en]
 
 # The first setup repair stops short on the dealer's slot registers of slot 2, which
