@@ -53,24 +53,10 @@ foreach corner {slow fast} {
 set_case_analysis 0 [get_ports scan_en]
 eco_report "before, extracted parasitics, functional mode"
 
-# cells and nets as routed
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-
+# cells as routed
 array set routed_master {}
 foreach inst [$block getInsts] {
   set routed_master([$inst getName]) [[$inst getMaster] getName]
-}
-array set routed_pins {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ni {POWER GROUND} } {
-    set routed_pins([$net getName]) [net_pins $net]
-  }
 }
 
 remove_fillers
@@ -297,73 +283,25 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# wires of every net on a new or moved cell
-proc eco_net_wires { nets } {
-  set count 0
-  foreach net $nets {
-    if { [$net getSigType] in {POWER GROUND} } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
+eco_report "after legalization, changed nets on placement estimates"
 
-# A pin swap changes a net's pins without a new or resized cell.
-set changed {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" } {
-      dict set changed [$net getName] $net
-    }
-  }
-}
+# Every signal wire is taken off and the whole top is routed again on the guides in the
+# database, which the incremental global route renews only for the nets that changed. A
+# route of the changed nets alone stopped on DRT-1231 at pins of nets that the ECO left
+# alone (top of commit 6d355f0), and each of its passes took as long as one of a whole
+# route.
+set signal_wires 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net getSigType] ni {POWER GROUND} && ![dict exists $changed $name]
-       && (![info exists routed_pins($name)] || $routed_pins($name) ne [net_pins $net]) } {
-    dict set changed $name $net
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr signal_wires
   }
 }
-puts "top_eco: [eco_net_wires [dict values $changed]] wires taken off [dict size $changed] nets"
+puts "top_eco: wires taken off $signal_wires nets"
 global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# The detailed router can stop on a pin without an access point (DRT-1231) on nets that
-# the ECO did not touch. Its error gives only the message's number, so the pins are read
-# from its messages, the wires of their nets are taken off as well, and the route starts
-# again.
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-for { set attempt 0 } { 1 } { incr attempt } {
-  set messages ""
-  set failed [catch {
-    tee -variable messages [list detailed_route -output_drc $drc_report \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  } error_text]
-  if { !$failed } {
-    break
-  }
-  set nets {}
-  foreach { line name } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
-    if { $slash > 0 && $inst ne "NULL" } {
-      set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
-      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  set count [eco_net_wires $nets]
-  if { $attempt >= 2 || $count == 0 } {
-    error $error_text
-  }
-  puts "top_eco: DRT-1231 on [llength $nets] pins, $count more wires taken off, routing again"
-}
+detailed_route -output_drc $drc_report \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # fill and supplies of the new cells
 filler_placement $::env(FILL_CELLS)
@@ -372,7 +310,10 @@ check_placement
 
 # The database is written ahead of the extraction, which drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# scan_en stays free in the written constraints, as the flow leaves it
+unset_case_analysis [get_ports scan_en]
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+set_case_analysis 0 [get_ports scan_en]
 
 set drc_count 0
 if { [file exists $drc_report] } {
