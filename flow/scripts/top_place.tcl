@@ -204,37 +204,40 @@ for { set column 0 } { $column < $columns } { incr column } {
     [dict get $ring $column]
 }
 
-# column reset stages: the stage of each column drives rst_n of the column's two slices,
-# whose reset pins face each other across the spine at the middle of the slice's pin edge.
-# Placed by timing, the three stages sat together in the middle of the spine, 135 um to
-# 175 um from the pins of the outer columns (top of commit e158385 at its tree stage), so
-# each stage and the repeaters between it and the pins stand in a small fence beside the
-# ring band, under the pins. The slice's budget for rst_n rests on it.
-set reset_width 4.32
-set reset_height 1.08
+# column reset stages
+# The stage of each column drives rst_n of the column's two slices, whose reset pins face
+# each other across the spine at the middle of the slice's pin edge. Placed by timing, the
+# three stages sat together in the middle of the spine, 135 um to 175 um from the pins of
+# the outer columns (top of commit e158385 at its tree stage), so each stage is fixed
+# under its pins, in the first row above the ring band, before global placement. Tiny
+# fences there stopped the placer's first timing-driven repair with RSZ-2008 on the
+# scan_en net. The slice's budget for rst_n rests on this placement.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ring_top [ord::microns_to_dbu [expr { $ring_mid + $ring_band / 2 }]]
 for { set column 0 } { $column < $columns } { incr column } {
   set pin [[lindex $slices $column] findITerm rst_n]
-  set net [$pin getNet]
-  set flop [flop_driving $net]
+  set flop [flop_driving [$pin getNet]]
   if { $flop eq "NULL" } {
     error "top_place: no register drives rst_n of [[lindex $slices $column] getName]"
   }
-  set members [list $flop]
-  for { set inst [driver_of $net] } { $inst ne "NULL" && $inst ne $flop } { set inst [driver_of $input] } {
-    lappend members $inst
-    set input NULL
-    foreach iterm [$inst getITerms] {
-      if { [$iterm isInputSignal] } {
-        set input [$iterm getNet]
-      }
-    }
-    if { $input eq "NULL" } {
-      break
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set reset_row ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] >= $ring_top && [$box xMin] <= $pin_x && [$box xMax] >= $pin_x
+         && ($reset_row eq "" || [$box yMin] < [[$reset_row getBBox] yMin]) } {
+      set reset_row $row
     }
   }
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set pin_x [ord::dbu_to_microns $pin_x]
-  set y1 [expr { $ring_mid + $ring_band / 2 }]
-  fence reset_$column [list [expr { $pin_x - $reset_width / 2 }] $y1 [expr { $pin_x + $reset_width / 2 }] \
-    [expr { $y1 + $reset_height }]] $members
+  if { $reset_row eq "" } {
+    error "top_place: no row above the ring band under rst_n of [[lindex $slices $column] getName]"
+  }
+  set row_box [$reset_row getBBox]
+  set offset [expr { $pin_x - [[$flop getMaster] getWidth] / 2 - [$row_box xMin] }]
+  set x [expr { [$row_box xMin] + int(round($offset / double($site_width))) * $site_width }]
+  $flop setOrient [$reset_row getOrient]
+  $flop setLocation $x [$row_box yMin]
+  $flop setPlacementStatus FIRM
+  puts [format "top_place: %s fixed at (%.3f, %.3f)" [$flop getName] [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns [$row_box yMin]]]
 }
