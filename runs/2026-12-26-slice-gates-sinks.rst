@@ -29,7 +29,7 @@ read from its reports and layout:
   gate, an ICGx1, drove its tree's first buffers with 143 ps of slew and 85 ps of delay
   at SS, and sits as high in the tree as a gate can.
 * Data slew on 32 pins, which the ECO's resizer counted and left (covered in runs record
-  The slice ECO on routed detours).
+  Slice ECO: slew on detoured wires and a whole detailed route).
 
 Fixes
 -----
