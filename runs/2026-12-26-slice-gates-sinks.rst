@@ -104,8 +104,14 @@ Commit ed88f2b answers the last two: registers that no leaf reaches get a leaf b
 their own, fed through a repeater at their channel's mouth where no tap of their domain
 reaches them, and a slow load that its driver reaches only round a macro gets its ECO
 buffer by the driver. Tried on the tree-stage database of commit 29059ef, the sink step
-put the queue 0 and queue 1 registers on two new leaf buffers. No build of commit ed88f2b
-had finished when this record was written.
+put the queue 0 and queue 1 registers on two new leaf buffers. The tree stage of commit
+ed88f2b did the same (40 clock pins moved, 2 new leaf buffers, registers from 302.1 to
+379.2 ps at SS after the evening step), and then stopped in its slew repair::
+
+  [ERROR GRT-0183] Net u_engine/_0332_: heap underflow during 3D maze routing.
+
+The net is a signal net that the change does not touch. The cause was not traced, and no
+build of commit ed88f2b got further.
 
 Not run
 -------
