@@ -113,11 +113,32 @@ ed88f2b did the same (40 clock pins moved, 2 new leaf buffers, registers from 30
 The net is a signal net that the change does not touch. The cause was not traced, and no
 build of commit ed88f2b got further.
 
+Top on the slice of commit 29059ef
+----------------------------------
+
+``make top-abstract`` on that slice's final database and ``make top-cts`` with commit
+983998a, in the same worktree, beside the clean build. The slice views give 279.4 ps of
+register clock latency at SS and 185.3 ps at FF, against 313.2 ps and 203.6 ps for the
+slice of commit e158385. The column reset stages stood at (127.710, 150.390), (307.854,
+150.390) and (487.998, 150.390) um, under their slices' reset pins. Tree stage, functional
+mode, global-route parasitics:
+
+=============================== ================== ========= ================================
+Top                             setup WNS / TNS    hold WNS  slices from the top's mean
+=============================== ================== ========= ================================
+on the slice of e158385         -25.4 / -35.8      -0.3      +1.7 to +7.8 ps SS
+on the slice of 29059ef         -0.5 / -0.8        -1.3      -15.6 to -8.0 ps SS, -1.3 to +5.3 ps FF
+=============================== ================== ========= ================================
+
+The first row is the clean build of commit 4956e37. The trunk's balance left the slices
+early at SS on the new views, slice 4 by 0.6 ps more than the 15 ps allowed after routing.
+The top was not routed on this slice.
+
 Not run
 -------
 
 * The slices of commits 3b3582a and ed88f2b through routing, and sign-off's record figures
   renewed for any of them.
-* The top on any of these slices, through routing and sign-off. The top's reset stages
-  are fixed in place by commit 983998a; its fences of commit 3b3582a made the top's
-  global placement stop with RSZ-2008 and were replaced.
+* The top on any of these slices beyond its tree stage. The top's reset stages are fixed
+  in place by commit 983998a; its fences of commit 3b3582a made the top's global
+  placement stop with RSZ-2008 and were replaced.
