@@ -68,23 +68,24 @@ Target              Stage                                    Project files hashe
                                                              ``slice_route_grt.tcl``
 ``slice-route``     detailed route and fill                  ``route.mk``
 ``slice-eco``       repair on extracted parasitics and a     ``slice_eco_extract.tcl``, ``slice_eco.tcl`` and
-                    route of the nets it changed             the scripts of the tree stage that it sources
+                    whole detailed route                     the scripts of the tree stage that it sources
 ``slice-final``     final report and GDS                     ``route.mk``
 ``slice-views``     LEF and Liberty of the routed slice      as ``top-abstract``
 =================== ======================================== ==================================================
 
-The scripts are in ``flow/scripts``. The tree stage takes the SRAM clock pins off the
-tree builder's net and hangs them on branches of their own, as it does the port
-registers, and stitches the four scan chains on the built tree by clock leaf
-(``slice_scan_chains.tcl``). Its repair works on global-route parasitics, so the global
-route stage runs without a repair of its own. Global and detailed routing run on eight
-threads, the stages before them on four. The ECO reads the routed and filled database
-(``5_3_fillcell.odb``) and writes ``5_route.odb``, so the final stage takes its result.
-It moves registers off leaf buffers across an SRAM column, repairs hold at the SRAM pins,
-hold, slew and setup on the extracted wires, and routes the slice again from the start.
-Its second session repairs slew on the extracted wires of that route and routes again
-only the nets that changed. ``slice-views`` writes the routed slice's LEF and its Liberty
-for each corner, in a session a corner, for the top's sign-off.
+The scripts are in ``flow/scripts``. The tree stage sizes the clock gates to ICGx4, takes
+the SRAM clock pins off the tree builder's net and hangs them on branches of their own,
+as it does the port registers, moves registers off leaf buffers across an SRAM column
+(``slice_clock_sinks.tcl``), and stitches the four scan chains on the built tree by clock
+leaf (``slice_scan_chains.tcl``). Its repair works on global-route parasitics, so the
+global route stage runs without a repair of its own. Global and detailed routing run on
+eight threads, the stages before them on four. The ECO reads the routed and filled
+database (``5_3_fillcell.odb``) and writes ``5_route.odb``, so the final stage takes its
+result. Its first session extracts the routed wires. The second repairs hold at the SRAM
+pins, then hold, slew and setup on the extracted wires, buffers the loads that are still
+near the slew limit on their routed detours, and routes every signal net again on the
+incremental global route's guides. ``slice-views`` writes the routed slice's LEF and its
+Liberty for each corner, in a session a corner, for the top's sign-off.
 
 Top
 ---
