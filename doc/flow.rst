@@ -111,7 +111,8 @@ Target             Stage                                    Project files hashed
                                                             ``top_timing.tcl``, ``top_clock_latency.tcl``
 ``top-route``      detailed route and fill                  ``config.mk``, ``top_route_end.tcl``
 ``top-eco``        repair on extracted parasitics and a     ``top_eco_extract.tcl``, ``top_eco.tcl``
-                   whole detailed route
+                   route of the nets it changed; run on
+                   its own, not yet ahead of ``top-final``
 ``top-final``      extraction at each corner and the final  ``top_final_rc.tcl``, ``top_final_report.tcl``,
                    report (``top_timing_final.rpt``)        ``top_timing.tcl``, ``top_clock_latency.tcl``
 ``top-gds``        GDS with the slice GDS merged            the slice GDS (``TOP_SLICE_GDS``)
@@ -134,16 +135,7 @@ to 45 ps, the paths from the slices' outputs to 20 ps, and then every register d
 and slice input to 10 ps. Slew is repaired with a margin of 20%, and again after the
 hold repair. The detailed router runs on 14 threads and stops after its pass 12, or
 earlier without violations, with no antenna repair, since the kit has no antenna rules.
-
-The ECO stage runs between the route and the final stage. Its first session extracts
-the routed wires, and its second reads the routed and filled database
-(``5_3_fillcell.odb``), the SPEF and then the project's SDC, so that the port budgets
-count from the routed tree's mean as in sign-off. It repairs slew, setup and hold on the
-extracted wires, buffers the loads still over 85% of the slew limit, legalizes only new
-and resized cells, and routes the whole top again on its guides with 14 threads. It
-writes ``5_4_eco.odb`` and ``5_4_eco.sdc``, with ``scan_en`` free, and make copies them
-over ``5_route.odb`` and ``5_route.sdc``, which the final stage reads. ``make signoff``
-therefore runs the ECO ahead of the final stage. ``top-gds`` needs the routed slice's GDS.
+``top-gds`` needs the routed slice's GDS.
 
 Sign-off and the project's checks
 ---------------------------------
