@@ -62,8 +62,12 @@ closes the incremental global route, which gives new guides to the nets that cha
 detailed router then routes the whole top in one run on the guides in the database. The
 restart on DRT-1231 is gone. The SDC is written with ``scan_en`` free.
 
-``top-final`` now follows ``top-eco`` and hashes the ECO's stamp, so ``make signoff``
-runs the ECO. ``TOP_ECO_THREADS`` is 14, the route stage's count.
+Commit 96f98af made ``top-final`` follow ``top-eco``, so that ``make signoff`` would run
+the ECO with ``TOP_ECO_THREADS`` at 14, the route stage's count. Commit 1954b73 took that
+back. The top's own route in the clean build of commit 4956e37 was killed by the kernel at
+48.9 GB in its tenth pass, an ECO route at 14 threads risks the same, and the two routes
+of the top together would not fit in one session's ``make signoff``. The ECO stays a
+target of its own until its route has run on a top.
 
 Results
 -------
