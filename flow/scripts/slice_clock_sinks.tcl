@@ -73,8 +73,10 @@ dict for {name leaf} $sink_leaves {
 
 # registers that no leaf of their domain reaches
 # They get a leaf buffer of their own at their centre, fed from the nearest tap of the
-# domain that reaches it without crossing a macro (10 queue registers of the drain in the
-# slice of commit 29059ef, 62.3 ps of clock slew at TT on their old leaf).
+# domain that reaches it without crossing a macro. Registers that no tap reaches stay: a
+# repeater at their channel's mouth, tried for the ten queue 0 registers of the drain
+# (62.3 ps of clock slew at TT in the slice of commit 29059ef), made the tree stage's slew
+# repair stop with GRT-0183 on an untouched net.
 set sink_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set sink_taps [slice_taps]
 set sink_buffers 0
@@ -89,38 +91,19 @@ dict for {domain iterms} $stranded {
   set x [expr { $x_sum / [llength $iterms] }]
   set y [expr { $y_sum / [llength $iterms] }]
 
-  # fed at the registers, or else through a repeater at the mouth of their channel
-  set feed_y $y
-  while { 1 } {
-    set best ""
-    set best_distance 0
-    dict for {tap_name tap} $sink_taps {
-      lassign $tap tap_net tap_domain tap_driver location
-      lassign $location found tap_x tap_y
-      if { $tap_domain ne $domain || $tap_driver eq "" || [slice_path_blocked $tap_x $tap_y $x $feed_y] } {
-        continue
-      }
-      set distance [expr { abs($tap_x - $x) + abs($tap_y - $feed_y) }]
-      if { $best eq "" || $distance < $best_distance } {
-        set best $tap_net
-        set best_distance $distance
-      }
+  set best ""
+  set best_distance 0
+  dict for {tap_name tap} $sink_taps {
+    lassign $tap tap_net tap_domain tap_driver location
+    lassign $location found tap_x tap_y
+    if { $tap_domain ne $domain || $tap_driver eq "" || [slice_path_blocked $tap_x $tap_y $x $y] } {
+      continue
     }
-    set next [slice_channel_mouth $x $feed_y]
-    if { $best ne "" || $next eq "" || $next >= $feed_y } {
-      break
+    set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $tap_net
+      set best_distance $distance
     }
-    set feed_y $next
-  }
-  if { $best ne "" && $feed_y != $y } {
-    set repeater [odb::dbInst_create $sink_block $sink_master clock_sink_repeater_$sink_buffers]
-    set climb [odb::dbNet_create $sink_block clock_sink_climb_$sink_buffers]
-    $climb setSigType CLOCK
-    [$repeater findITerm A] connect $best
-    [$repeater findITerm Y] connect $climb
-    $repeater setLocation $x $feed_y
-    $repeater setPlacementStatus PLACED
-    set best $climb
   }
   if { $best eq "" } {
     foreach iterm $iterms {
@@ -142,8 +125,7 @@ dict for {domain iterms} $stranded {
   }
   incr sink_buffers
   incr sink_moves [llength $iterms]
-  puts [format "slice_clock_sinks: %d registers of %s on %s, fed from %s %.1f um away at y = %.1f um" \
-    [llength $iterms] $domain [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance] \
-    [ord::dbu_to_microns $feed_y]]
+  puts [format "slice_clock_sinks: %d registers of %s on %s, fed from %s %.1f um away" \
+    [llength $iterms] $domain [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 puts "slice_clock_sinks: $sink_moves register clock pins moved, $sink_buffers new leaf buffers, $sink_stays left behind a macro"
