@@ -110,8 +110,18 @@ ed88f2b did the same (40 clock pins moved, 2 new leaf buffers, registers from 30
 
   [ERROR GRT-0183] Net u_engine/_0332_: heap underflow during 3D maze routing.
 
-The net is a signal net that the change does not touch. The cause was not traced, and no
-build of commit ed88f2b got further.
+The net is a signal net that the change does not touch, and the cause was not traced.
+The same build without the repeater (registers that no tap reaches stay on their leaf),
+from the same placed slice, passed its tree stage with one new leaf buffer, for drain
+queue 1, and 30 clock pins moved:
+
+======================================== ================== ========= ========== ======================
+Slice                                    setup WNS / TNS    hold WNS  hold cells registers at SS
+======================================== ================== ========= ========== ======================
+no repeater (as commit 85dda5a)          -43.8 / -544.0     -1.7      2,470      307.9 to 377.0 ps
+======================================== ================== ========= ========== ======================
+
+Commit 85dda5a keeps that form.
 
 Top on the slice of commit 29059ef
 ----------------------------------
