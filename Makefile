@@ -277,7 +277,9 @@ flat-standin:
 # Every level from its sources to GDS, the sign-off run of each, and the project's own
 # checks. Each step runs even when one before it fails, and the target fails if any did.
 # The slice's sign-off run and its scan shift run beside the top's build, with their
-# output kept in build/signoff_slice.log and printed once the top is built.
+# output kept in build/signoff_slice.log and printed once the top is built. The top's
+# sign-off run and the checks that read its layout run only when the top was built, since
+# their make dependencies would otherwise start the failed stage again.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the two sign-off runs.
 SIGNOFF_RECORD ?=
 .PHONY: signoff
@@ -289,12 +291,19 @@ signoff:
 	  step $(MAKE) --no-print-directory slice-scan-shift; \
 	  echo $$status > build/signoff_slice.status; } > build/signoff_slice.log 2>&1 & slice_job=$$!; \
 	step $(MAKE) --no-print-directory top-abstract TOP_SLICE_ODB=$(SLICE_RESULTS)/6_final.odb; \
+	top_status=$$status; \
 	step $(MAKE) --no-print-directory top-gds; \
+	top_built=$$([ $$status = $$top_status ] && echo 1 || echo 0); \
 	wait $$slice_job; cat build/signoff_slice.log; \
 	[ "$$(cat build/signoff_slice.status 2>/dev/null)" = 0 ] || { echo "== failed: slice sign-off or scan shift"; status=1; }; \
-	step $(SIGNOFF) run signoff/shp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
-	for check in top-scan-shift vt-check flat-timing port-slack utilization; do \
-	  step $(MAKE) --no-print-directory $$check; \
-	done; \
+	if [ $$top_built = 1 ]; then \
+	  step $(SIGNOFF) run signoff/shp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
+	  for check in top-scan-shift vt-check flat-timing port-slack utilization; do \
+	    step $(MAKE) --no-print-directory $$check; \
+	  done; \
+	else \
+	  echo "== failed: the top was not built, so its sign-off run, top-scan-shift, vt-check, flat-timing," \
+	    "port-slack and utilization were not run"; \
+	fi; \
 	echo "== $$(date -u '+%F %T') end"; \
 	exit $$status
