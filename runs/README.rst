@@ -137,6 +137,21 @@ e158385    top      on the slice of e158385      clock tree      -25.4    -35.8 
 2b48aa4+   top      ECO on the 6d355f0 copy      ECO, repaired   -8.2     -14.6      +5.0                      legalized, 2,119 cells new or resized, 1,173 hold buffers
 2b48aa4+   top      ECO on the 6d355f0 copy      detailed route                                       2,156 stopped, DRT-1231 at pass 2 after 1 h 17 min
 0be696f    top      ECO on the 6d355f0 copy      ECO, repaired   -1.3     -1.3       +5.0                      second setup repair, legalized, not routed
+57bc2af    slice    ECO whole route, e158385     ECO             -50.4    -489.7     +5.5             0     copy of the e158385 route, 48 slew buffers, 0 slew pins
+20b7ac1    top      ECO reroute, 6d355f0 copy    ECO, repaired   -1.3     -1.3       +5.0    0              to the end of global route, not routed
+4956e37    slice    clean build, release try     clock tree      -73.9    -859.0     -7.2                   2,446 hold cells, as e158385
+4956e37    slice    clean build, release try     ECO             -45.3    -408.1     +8.8             152   as e158385
+4956e37    slice    clean build, release try     sign-off        -45.3    -379.8     +8.8             pass  FAIL on 5 stale record rows, OPEN without them
+4956e37    top      clean build, release try     clock tree      -25.4    -35.8      -0.3                   4,166 hold buffers
+4956e37    top      clean build, release try     global route    -11.1    -26.4      +3.1    0              8,905 hold buffers
+4956e37    top      clean build, release try     detailed route                                       72    killed at 48.9 GB in pass 10, not routed
+3b3582a    slice    sinks, port leaves, rst_n    clock tree      -81.9    -873.0     -15.8                  2,819 hold cells, worktree
+29059ef    slice    gates sized to ICGx4         clock tree      -58.8    -1,036.9   -5.0                   2,419 hold cells, registers 304 to 378 ps
+29059ef    slice    gates sized to ICGx4         ECO             -47.3    -398.2     -1.5             0     ECO of 53f1e1b, whole route
+29059ef    slice    gates sized to ICGx4         sign-off        -47.3    -398.2     -1.5             pass  FAIL, 24 passed, recovery and port skew met
+983998a    top      on the slice of 29059ef      clock tree      -0.5     -0.8       -1.3                   slices 8.0 to 15.6 ps early at SS
+ed88f2b    slice    stranded sinks, repeater     clock tree                                                 stopped, GRT-0183 in the slew repair
+85dda5a    slice    stranded sinks, no repeater  clock tree      -43.8    -544.0     -1.7                   2,470 hold cells, trial commit of the same step
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -207,3 +222,7 @@ benches pass with the same batch period and latency.
 Neither level has been built to GDS and signed off on these last two changes, so the
 layout and sign-off figures of record are of the RTL before them.
 * Top ECO after routing, on a copy of the routed top of commit 6d355f0: ``2026-12-26-top-eco.rst``
+* Slice ECO: slew on detoured wires and a whole detailed route: ``2026-12-26-slice-eco-slew.rst``
+* Top ECO: slew buffers and a whole detailed route: ``2026-12-26-top-eco-reroute.rst``
+* Slice clock gates, stranded sinks and the reset budget: ``2026-12-26-slice-gates-sinks.rst``
+* Clean build of commit 4956e37: ``2026-12-26-clean-build.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 shp_slice,bench_batch_cycles,291
 shp_slice,bench_slice_close_latency_cycles,83
-shp_slice,cell_area_um2,5422.9
+shp_slice,cell_area_um2,5226.1
 shp_slice,core_area_um2,19569.4
 shp_slice,die_area_um2,19853.1
 shp_slice,excepted_endpoints,4
 shp_slice,exceptions,6
-shp_slice,hold_slack_ns,-0.00614
+shp_slice,hold_slack_ns,0.008844
 shp_slice,max_delays_ns,10.943
 shp_slice,period_ns,0.943
-shp_slice,power_mw,70.1329
-shp_slice,setup_slack_ns,-0.168626
-shp_slice,synth_cells,32144
-shp_slice,timed_endpoints,18068
-shp_slice,wire_length_um,253242
+shp_slice,power_mw,72.193
+shp_slice,setup_slack_ns,-0.045263
+shp_slice,synth_cells,32158
+shp_slice,timed_endpoints,19212
+shp_slice,wire_length_um,244457
 shp_top,bench_batch_cycles,291
 shp_top,bench_ingress_latency_cycles,3
 shp_top,bench_ring_latency_cycles,2

@@ -20,14 +20,17 @@ build is in `doc/images/slice_units.png`.
 
 ## Status
 
-The design is not signed off. The figures below come from `make signoff` on a clean
-clone of commit 7963dc0 unless a row names another run (runs record Top hold repair at
-global route). The slice's rows name its sign-off run on commit e158385, which ends
-SIGNOFF FAIL with 23 checks passed (runs record Late clock gates at the top, channel
-branches and the ECO route in the slice). It routed both levels to GDS. The slice's sign-off run ends SIGNOFF OPEN
-with 23 checks passed and the top's ends SIGNOFF FAIL with 21 passed, and every miss
-stands with its figure in `signoff/pending`. The SRAM figures are estimates, because the
-platform's SRAMs have a typical view only.
+The design is not signed off, and no release has been named. `make signoff` ran on a
+clean clone of commit 4956e37 as the candidate for release 1.0 (runs record Clean build
+of commit 4956e37). Its slice ended SIGNOFF FAIL with 24 checks passed, failed only on
+five pending rows of the record check that its own `--record` had made stale, so that its
+verdict without them is SIGNOFF OPEN. Its top did not route: the detailed router kept 72
+violations after ten passes and was killed by the kernel at 48.9 GB, so the top has no
+final database, sign-off run or GDS from that build. The top's figures below therefore
+come from `make signoff` on a clean clone of commit 7963dc0, the last top that was routed
+and signed off (runs record Top hold repair at global route), unless a row names another
+run. Every miss stands with its figure and cause in `signoff/pending`. The SRAM figures are
+estimates, because the platform's SRAMs have a typical view only.
 
 Closed:
 
@@ -35,37 +38,34 @@ Closed:
   the testbenches, and gate-level simulation of both levels
 * outlines, channels, starting utilization and SLVT share
 * scan shift through every chain of both levels, and the four-state reset
-* routing of the top with no violation, LVS of both levels and DRC of the slice
+* LVS, DRC, routing and static IR drop of the slice
 
-Open in the sign-off runs and the project's checks:
+Open:
 
-* slice (commit e158385): setup -45.3 ps at SS, recovery of `rst_n` -30.2 ps, clock slew
-  on 24 pins of the scatter's delay line, port register skew at SS, data slew on 32 pins,
-  and the record's figures, which its changes moved
-* top: setup -121.5 ps, output setup -17.3 ps, hold -12.6 ps on the ring inputs, data
-  slew on 64 pins, clock slew, port register skew, static IR drop and 18 V8 vias in DRC
+* slice (clean build of commit 4956e37): setup -45.3 ps at SS, recovery of `rst_n`
+  -30.2 ps, clock slew on 24 pins of the scatter's delay line, port register skew at SS
+  and data slew on 32 pins
+* top (clean build of commit 4956e37): no route, with the `ring_in` pins on M7 at the
+  north edge against the core grid's M7 straps and crowding at the ingress pins
+* top (record of commit 7963dc0): setup -121.5 ps, output setup -17.3 ps, hold -12.6 ps
+  on the ring inputs, data slew on 64 pins, clock slew, port register skew, static IR drop
+  and 18 V8 vias in DRC
 * flat timing across both levels and the slice ports' flat slack
 * the throughput goal of 6.9 rows per cycle, which holds for eight slices only (5.278
   at six)
 
-Changes aimed at these misses have gone in since, and neither level has been routed and
-signed off with all of them. The drain's search now runs a cycle ahead of the offset SRAM
-(b6a9f43), and no input port reaches a clock gate's enable (dadee04, 74f3e5c). The power
-grids of both levels were sized again, to 0.69% and 0.76% of static drop in the slice
-and 1.11% and 1.46% at the top in a scratch analysis with sign-off's settings (runs
-record Power grid of both levels). The top's slices hang on a clock trunk of their own
-(runs record Top clock trunk to the slices), and its clock gates whose registers came
-late now hang higher in the tree, which brought the ingress port registers from 66 ps to
-24 ps after the mean at the tree stage (a070899). Built on the routed slice of commit
-e158385, the top's tree stage reads -25.4 ps of setup and -0.3 ps of hold, with its
-registers within 40 ps of each other at SS; it was not routed. The slice's channel branches are
-balanced by arrival, and a step after them evens out its gated domains and leaves,
-which took its tree-stage setup from -150.0 ps to -73.9 ps (8d7b11b, 260047e). The
-slice's ECO now routes only the nets it changed, which kept the setup that its full
-route used to lose (30fce65). The top's ECO stage exists (`make top-eco`) but has not
-finished a route on the top, so `make signoff` does not run it yet (runs records Late
-clock gates at the top, channel branches and the ECO route in the slice, and Top ECO
-after routing). The RTL changes since the freeze are listed in `runs/README.rst`.
+Changes after the clean build address the slice's misses. The tree stage sizes every
+clock gate to ICGx4, moves registers off leaf buffers across an SRAM column, and gives the
+port leaves delay buffers with the rest; `rst_n` has a 250 ps budget, with the top's
+column reset stages fixed under the slices' reset pins; the ECO buffers loads on routed
+detours and routes every net again. A slice of these changes (commit 29059ef with the ECO
+of commit 53f1e1b, built in a worktree) read in sign-off: setup -47.3 ps, hold -1.5 ps at
+FF, recovery and port skew met, clock slew 62.3 ps on 7 pins and data slew on 3 pins, and
+the top's tree stage on it read -0.5 ps of setup and -1.3 ps of hold (runs record Slice
+clock gates, stranded sinks and the reset budget). The top's ECO now routes every net
+again (runs record Top ECO: slew buffers and a whole detailed route), but it has not run
+on a routed top and `make signoff` does not run it. The RTL changes since the freeze are
+listed in `runs/README.rst`.
 
 ## Targets and results
 
@@ -76,8 +76,8 @@ of commit 7963dc0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Batch period of every slice | at most 296 cycles | 291 | `make bench-slice`, commits 7582f13, 2ff065b and 41e079c |
-| Rows per cycle, sustained workload | 5.19 at six slices (6.9 at eight) | 5.278 | `make bench-top`, commits 7582f13, 2ff065b, 74f3e5c, 41e079c and b147295 |
+| Batch period of every slice | at most 296 cycles | 291 | `make bench-slice`, commits 7582f13, 2ff065b and 41e079c, and the slice's sign-off run of the clean build of commit 4956e37 |
+| Rows per cycle, sustained workload | 5.19 at six slices (6.9 at eight) | 5.278 | `make bench-top`, commits 7582f13, 2ff065b, 74f3e5c, 41e079c and b147295, and the top's sign-off run of the clean build of commit 4956e37 |
 | Rows per cycle at 7 and 8 slices | 6.05 and 6.92 | 6.126 and 7.038 | `make bench-slices-7-8`, commits 74f3e5c, 41e079c and b147295 |
 | Ingress to slice input register | at most 4 cycles | 3 | `make bench-top`, commits 7582f13 and 2ff065b |
 | Ring link | exactly 2 cycles | 2 | `make bench-top` and `make bench-slices-7-8`, commits 7582f13, 2ff065b and b147295 |
@@ -92,11 +92,11 @@ of commit 7963dc0.
 | SLVT share | at most 35% | 20.4% of the placed slice, 11.4% of the placed top | `make vt-check`, record |
 | Slice scan chains | four, stitched by location | 983 and three of 984 flops, shift simulation passes | `make slice-scan-shift`, record |
 | Top scan chains | 16, chains 0 to 7 through the rows of slices | 32,605 flops, shift simulation passes | `make top-scan-shift`, record |
-| Slice setup and hold, sign-off | not negative | -45.3 ps setup at SS (14 endpoints), hold met at every corner (+8.8 ps), recovery of `rst_n` -30.2 ps | slice sign-off run of commit e158385 (-168.6 ps setup and -6.1 ps hold in the record) |
-| Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 249.8 ps slew at TT on 24 pins, 55.7 ps skew at SS on 12 of 325 port registers, met at TT and FF | slice sign-off run of commit e158385 (41.9 ps and 77.2 ps in the record) |
-| Slice static IR drop | at most 1.0% | 0.70% VDD, 0.76% VSS at 72.2 mW | slice sign-off run of commit e158385 (1.61% and 1.75% in the record) |
-| Slice DRC, LVS, routing | clean | DRC, LVS and routing pass (LVS by tracing, with no device extraction on ASAP7); the router's own report kept 152 violations after the ECO | slice sign-off run of commit e158385 (one M4 short in the record) |
-| Top routing | clean | 0 violations, 1,097,787 um of wire | `make top-route`, record |
+| Slice setup and hold, sign-off | not negative | -45.3 ps setup at SS (14 endpoints), hold met at every corner (+8.8 ps), recovery of `rst_n` -30.2 ps | slice sign-off run of the clean build of commit 4956e37 (-168.6 ps setup and -6.1 ps hold in the record) |
+| Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 249.8 ps slew at TT on 24 pins, 55.7 ps skew at SS on 12 of 325 port registers, met at TT and FF | slice sign-off run of the clean build of commit 4956e37 (41.9 ps and 77.2 ps in the record) |
+| Slice static IR drop | at most 1.0% | 0.70% VDD, 0.76% VSS at 72.2 mW | slice sign-off run of the clean build of commit 4956e37 (1.61% and 1.75% in the record) |
+| Slice DRC, LVS, routing | clean | DRC, LVS and routing pass (LVS by tracing, with no device extraction on ASAP7); the router's own report kept 152 violations after the ECO | slice sign-off run of the clean build of commit 4956e37 (one M4 short in the record) |
+| Top routing | clean | not routed: 72 violations after ten passes, then killed at 48.9 GB | `make top-route` in the clean build of commit 4956e37 (0 violations and 1,097,787 um of wire in the record) |
 | Top setup and hold, extracted | not negative | -120.9 ps setup (TNS -7,093.9 ps), -11.4 ps hold | `make top-final`, record |
 | Top setup and hold, sign-off | not negative | -121.5 ps setup at SS (298 endpoints), -17.3 ps output setup, -12.6 ps hold at SS and -5.7 ps at FF, gate-level simulation passes | top sign-off run, record |
 | Top clocks and data slew | clock slew at most 60 ps, port register skew at most 47.15 ps, data slew at most 320 ps | 167.1 ps clock slew at TT, 58.1 ps skew at SS, 64 pins over in data slew at SS | top sign-off run, record |
