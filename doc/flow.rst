@@ -98,7 +98,8 @@ Target             Stage                                    Project files hashed
 ``top-synth``      Yosys with the slices as black boxes,    ``config.mk``, the top's SDCs, ``top_scan_swap.tcl``,
                    scan flops swapped in                    the slice views, the RTL
 ``top-floorplan``  outline, slices, pins, supply grid,      ``flow/shp_top.pins``, ``top_floorplan.tcl``,
-                   ``top_checks.tcl`` and                   ``top_pdn.tcl``, ``top_checks.tcl``,
+                   pins moved clear of the straps,          ``top_pdn.tcl``, ``top_pins_clear.tcl``,
+                   ``top_checks.tcl`` and                   ``top_checks.tcl``,
                    ``check_top_floorplan.tcl``              ``scripts/check_top_floorplan.tcl``
 ``top-place``      placement with station fences, picture   ``top_place.tcl``, ``top_place_repair.tcl``,
                    and floorplan check                      ``top_report.tcl``, ``top_image.tcl``
@@ -111,8 +112,8 @@ Target             Stage                                    Project files hashed
                                                             ``top_timing.tcl``, ``top_clock_latency.tcl``
 ``top-route``      detailed route and fill                  ``config.mk``, ``top_route_end.tcl``
 ``top-eco``        repair on extracted parasitics and a     ``top_eco_extract.tcl``, ``top_eco.tcl``
-                   route of the nets it changed; run on
-                   its own, not yet ahead of ``top-final``
+                   whole detailed route; run on its own,
+                   not yet ahead of ``top-final``
 ``top-final``      extraction at each corner and the final  ``top_final_rc.tcl``, ``top_final_report.tcl``,
                    report (``top_timing_final.rpt``)        ``top_timing.tcl``, ``top_clock_latency.tcl``
 ``top-gds``        GDS with the slice GDS merged            the slice GDS (``TOP_SLICE_GDS``)
@@ -142,11 +143,16 @@ Sign-off and the project's checks
 
 ``make signoff`` builds both levels from a clean checkout to GDS, runs the sign-off
 command on each and then the project's own checks. Each step runs even when one before it
-fails, and the target fails if any did. The steps are ``slice-views``, ``signoff run
-signoff/shp_slice.toml``, ``top-abstract`` on the routed slice, ``top-gds``, ``signoff run
-signoff/shp_top.toml``, ``slice-scan-shift``, ``top-scan-shift``, ``vt-check``,
-``flat-timing``, ``port-slack`` and ``utilization``. On a clean clone of commit 7963dc0
-it took 5 h 50 min on 15 cores (runs record Top hold repair at global route).
+fails, and the target fails if any did. The steps are ``slice-views``, then ``signoff run
+signoff/shp_slice.toml`` and ``slice-scan-shift`` beside ``top-abstract`` on the routed
+slice and ``top-gds``, then ``signoff run signoff/shp_top.toml``, ``top-scan-shift``,
+``vt-check``, ``flat-timing``, ``port-slack`` and ``utilization``. The steps after
+``top-gds`` run only when the top was built, since their make dependencies would start a
+failed stage again. ``SIGNOFF_RECORD=--record`` renews ``runs/signoff.csv`` from the two
+sign-off runs. On a clean clone of commit 7963dc0 it took 5 h 50 min on 15 cores (runs
+record Top hold repair at global route). On a clean clone of commit 4956e37 the slice
+reached its views in 1 h 53 min and the top's route failed 4 h 11 min in (runs record
+Clean build of commit 4956e37).
 
 ===================== ======================================================================
 Target                Check

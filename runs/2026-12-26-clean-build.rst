@@ -107,8 +107,11 @@ Changes after the run
 * ``make signoff`` skips the top's sign-off run and the checks that read its layout when
   the top was not built, and says so, since their make dependencies started the failed
   route again (commit 48fc6fa).
-* The ``ring_in`` and ``ring_out`` pins are the first cause to remove before the next
-  build: pins on M7 must keep clear of the grid's straps.
+* Pins that stand against a strap of their own layer at the die edge move, after the
+  grid is built, to the nearest track that keeps two track steps from every strap and pin
+  (``top_pins_clear.tcl``). On this build's floorplan that moved 42 ``ring_in`` and 87
+  ``ring_out`` pins on M7, 7 APB pins on M5 and 2 ``scan_in`` pins on M6, by at most
+  0.448 um, and the floorplan check still passed. The top has not been routed with it.
 * The router's memory in its late passes also needs a margin. At 14 threads it passed 44 GB
   in the guide-tile pass, and fewer threads or a route that converges by then are the two
   ways round it.

@@ -44,7 +44,7 @@ export TOP_SPINE = 44
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
-export POST_PDN_TCL = $(TOP_SCRIPTS)/top_checks.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_pins_clear.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
