@@ -62,7 +62,8 @@ detours and routes every net again. A slice of these changes (commit 29059ef wit
 of commit 53f1e1b, built in a worktree) read in sign-off: setup -47.3 ps, hold -1.5 ps at
 FF, recovery and port skew met, clock slew 62.3 ps on 7 pins and data slew on 3 pins, and
 the top's tree stage on it read -0.5 ps of setup and -1.3 ps of hold (runs record Slice
-clock gates, stranded sinks and the reset budget). The top's ECO now routes every net
+clock gates, stranded sinks and the reset budget). The top's pins that stood against the
+grid's straps at the die edge now move clear of them after the grid is built (bd13cdc). The top's ECO now routes every net
 again (runs record Top ECO: slew buffers and a whole detailed route), but it has not run
 on a routed top and `make signoff` does not run it. The RTL changes since the freeze are
 listed in `runs/README.rst`.
