@@ -118,10 +118,23 @@ queue 1, and 30 clock pins moved:
 ======================================== ================== ========= ========== ======================
 Slice                                    setup WNS / TNS    hold WNS  hold cells registers at SS
 ======================================== ================== ========= ========== ======================
-no repeater (as commit 85dda5a)          -43.8 / -544.0     -1.7      2,470      307.9 to 377.0 ps
+no repeater, trial commit                -43.8 / -544.0     -1.7      2,470      307.9 to 377.0 ps
 ======================================== ================== ========= ========== ======================
 
-Commit 85dda5a keeps that form.
+That build went on to the end of the ECO (the ECO of commit ed88f2b, which puts a slow
+load's buffer by its driver when the driver reaches the load only round a macro) and
+came out worse than the slice of commit 29059ef:
+
+================================ ================== =========
+ECO, extracted                   setup WNS / TNS    hold WNS
+================================ ================== =========
+before the ECO                   -130.0 / -1,358.6  -11.1
+after the ECO                    -85.4 / -984.9     -13.2
+================================ ================== =========
+
+The cause was not traced and no sign-off run was made on it. The two steps of commit
+ed88f2b were therefore taken out again, so that the flow is the one of the slice that
+was signed off above (commit 29059ef with the ECO of commit 53f1e1b).
 
 Top on the slice of commit 29059ef
 ----------------------------------

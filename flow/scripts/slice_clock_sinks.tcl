@@ -36,7 +36,6 @@ foreach net [$sink_block getNets] {
 
 set sink_moves 0
 set sink_stays 0
-set stranded {}
 dict for {name leaf} $sink_leaves {
   lassign $leaf net domain driver_x driver_y sinks
   foreach iterm $sinks {
@@ -60,7 +59,8 @@ dict for {name leaf} $sink_leaves {
     }
     set inst_name [[$iterm getInst] getName]
     if { $best eq "" } {
-      dict lappend stranded $domain $iterm
+      puts "slice_clock_sinks: $inst_name on $name stays, no leaf of its domain reaches it"
+      incr sink_stays
       continue
     }
     $iterm disconnect
@@ -70,62 +70,4 @@ dict for {name leaf} $sink_leaves {
       $inst_name $name [$best getName] [ord::dbu_to_microns $best_distance]]
   }
 }
-
-# registers that no leaf of their domain reaches
-# They get a leaf buffer of their own at their centre, fed from the nearest tap of the
-# domain that reaches it without crossing a macro. Registers that no tap reaches stay: a
-# repeater at their channel's mouth, tried for the ten queue 0 registers of the drain
-# (62.3 ps of clock slew at TT in the slice of commit 29059ef), made the tree stage's slew
-# repair stop with GRT-0183 on an untouched net.
-set sink_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set sink_taps [slice_taps]
-set sink_buffers 0
-dict for {domain iterms} $stranded {
-  set x_sum 0
-  set y_sum 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    incr x_sum $x
-    incr y_sum $y
-  }
-  set x [expr { $x_sum / [llength $iterms] }]
-  set y [expr { $y_sum / [llength $iterms] }]
-
-  set best ""
-  set best_distance 0
-  dict for {tap_name tap} $sink_taps {
-    lassign $tap tap_net tap_domain tap_driver location
-    lassign $location found tap_x tap_y
-    if { $tap_domain ne $domain || $tap_driver eq "" || [slice_path_blocked $tap_x $tap_y $x $y] } {
-      continue
-    }
-    set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $tap_net
-      set best_distance $distance
-    }
-  }
-  if { $best eq "" } {
-    foreach iterm $iterms {
-      puts "slice_clock_sinks: [[$iterm getInst] getName] stays, no tap of its domain reaches it"
-      incr sink_stays
-    }
-    continue
-  }
-  set buffer [odb::dbInst_create $sink_block $sink_master clock_sink_buffer_$sink_buffers]
-  set net [odb::dbNet_create $sink_block clock_sink_$sink_buffers]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr sink_buffers
-  incr sink_moves [llength $iterms]
-  puts [format "slice_clock_sinks: %d registers of %s on %s, fed from %s %.1f um away" \
-    [llength $iterms] $domain [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance]]
-}
-puts "slice_clock_sinks: $sink_moves register clock pins moved, $sink_buffers new leaf buffers, $sink_stays left behind a macro"
+puts "slice_clock_sinks: $sink_moves register clock pins moved, $sink_stays left behind a macro"

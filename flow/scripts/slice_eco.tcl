@@ -108,33 +108,6 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 
-# A load that the driver reaches only round a macro keeps the detour on its side of the
-# buffer, so its buffer goes by the driver (slew_buffer14533 beside its loads at x =
-# 115.8 um read 390 ps at its own input, across output SRAM 0 from the driver).
-set eco_macro_boxes {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    set box [$inst getBBox]
-    lappend eco_macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
-  }
-}
-
-proc slice_eco_segment_blocked { x1 y1 x2 y2 } {
-  foreach box $::eco_macro_boxes {
-    lassign $box left bottom right top
-    if { max($x1, $x2) > $left && min($x1, $x2) < $right && max($y1, $y2) > $bottom && min($y1, $y2) < $top } {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc slice_eco_blocked { x1 y1 x2 y2 } {
-  set across_first [expr { [slice_eco_segment_blocked $x1 $y1 $x2 $y1] || [slice_eco_segment_blocked $x2 $y1 $x2 $y2] }]
-  set up_first [expr { [slice_eco_segment_blocked $x1 $y1 $x1 $y2] || [slice_eco_segment_blocked $x1 $y2 $x2 $y2] }]
-  return [expr { $across_first && $up_first }]
-}
-
 proc pin_location { pin } {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -157,15 +130,7 @@ dict for { net loads } $slow_loads {
     set x_sum [expr { $x_sum + $x }]
     set y_sum [expr { $y_sum + $y }]
   }
-  lassign [pin_location $driver] driver_x driver_y
-  set detour 0
-  foreach load $loads {
-    lassign [pin_location $load] x y
-    if { [slice_eco_blocked $driver_x $driver_y $x $y] } {
-      set detour 1
-    }
-  }
-  if { $detour || $driver_slew >= 0.5 * $worst } {
+  if { $driver_slew >= 0.5 * $worst } {
     set side driver
     set location [pin_location $driver]
     set buffer_cell BUFx12f_ASAP7_75t_R
