@@ -152,6 +152,7 @@ e158385    top      on the slice of e158385      clock tree      -25.4    -35.8 
 983998a    top      on the slice of 29059ef      clock tree      -0.5     -0.8       -1.3                   slices 8.0 to 15.6 ps early at SS
 ed88f2b    slice    stranded sinks, repeater     clock tree                                                 stopped, GRT-0183 in the slew repair
 85dda5a    slice    stranded sinks, no repeater  clock tree      -43.8    -544.0     -1.7                   2,470 hold cells, trial commit of the same step
+85dda5a    slice    stranded sinks, no repeater  ECO             -85.4    -984.9     -13.2            0     -130.0 before it, both steps taken out again
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
