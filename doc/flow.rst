@@ -106,10 +106,11 @@ Target             Stage                                    Project files hashed
 ``top-cts``        slice latency, the top's own scan        ``top_cts_setup.tcl``, ``top_scan_chains.tcl``,
                    chains, the slices' clock trunk, clock   ``top_clock_latency.tcl``, ``top_slice_latency.tcl``,
                    tree, balance and repair                 ``top_slice_clock.tcl``, ``top_clock_skew.tcl``,
-                                                            ``top_cts_repair.tcl``, ``top_timing.tcl``, the
-                                                            slice's chain record
-``top-grt``        global route, setup and hold repair      ``top_grt_setup.tcl``, ``top_grt_report.tcl``,
-                                                            ``top_timing.tcl``, ``top_clock_latency.tcl``
+                                                            ``top_cts_repair.tcl``, ``top_hold_cells.tcl``,
+                                                            ``top_timing.tcl``, the slice's chain record
+``top-grt``        global route, setup and hold repair      ``top_grt_setup.tcl``, ``top_hold_cells.tcl``,
+                                                            ``top_grt_report.tcl``, ``top_timing.tcl``,
+                                                            ``top_clock_latency.tcl``
 ``top-route``      detailed route and fill                  ``config.mk``, ``top_route_end.tcl``
 ``top-eco``        repair on extracted parasitics and a     ``top_eco_extract.tcl``, ``top_eco.tcl``
                    whole detailed route; run on its own,
@@ -130,12 +131,17 @@ The tree stage writes the slice's mean clock arrival at its registers for each c
 (``shp_slice_slow.latency`` and ``shp_slice_fast.latency`` beside the views), stitches
 the top's own chains by location on the placed top, and hangs the slices on a trunk of
 their own from the ``clk`` port, which is balanced against the top's tree after the tree
-alone. The global route stage repairs setup and then hold with delay buffers in four
-groups of endpoints, each to its own margin: the input ports to 15 ps, the ring inputs
-to 45 ps, the paths from the slices' outputs to 20 ps, and then every register data pin
-and slice input to 10 ps. Slew is repaired with a margin of 20%, and again after the
-hold repair. The detailed router runs on 14 threads and stops after its pass 12, or
-earlier without violations, with no antenna repair, since the kit has no antenna rules.
+alone. The tree stage's repair builds the hold delay of the input ports from HB4xp67
+delay cells to a margin of 10 ps, and leaves the rest of its hold repair to the flow.
+The global route stage repairs setup and then hold with delay cells in four groups of
+endpoints, each to its own margin: the input ports to 15 ps and the ring inputs to 45 ps
+with HB4xp67, then the paths from the slices' outputs to 20 ps and every register data
+pin and slice input to 10 ps with BUFx2. One HB4xp67 gives about three times the delay of
+a BUFx2 at FF in 1.4 times its width, so the ingress pins at the west edge take a third
+of the cells. Slew is repaired with a margin of 20%, and again after the hold repair. The
+detailed router runs on 10 threads, since at 14 it was stopped by the kernel at 48.9 GB,
+and stops after its pass 12, or earlier without violations, with no antenna repair,
+since the kit has no antenna rules.
 ``top-gds`` needs the routed slice's GDS.
 
 Sign-off and the project's checks

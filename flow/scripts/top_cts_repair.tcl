@@ -23,6 +23,13 @@ source $::env(TOP_SCRIPTS_DIR)/top_timing.tcl
 # free, so that the shift paths into SI are repaired too.
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]
+
+# hold delay of the inputs from delay cells, the rest from the flow's repair
+source $::env(TOP_SCRIPTS_DIR)/top_hold_cells.tcl
+set ::top_hold_parasitics placement
+lassign [input_hold_endpoints] ring_endpoints other_endpoints
+hold_buffer_rounds [concat $other_endpoints $ring_endpoints] 10.0 cts_port_hold \
+  $::top_hold_cell $::top_hold_cell_step $::top_hold_cell_setup_step
 repair_timing_helper -hold -max_buffer_percent 40
 
 # the stages after this one time the functional mode

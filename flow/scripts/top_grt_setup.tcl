@@ -2,6 +2,9 @@
 # and the hold repair here made no progress for 15 minutes after 330 iterations (-42.6 ps
 # at the start, -20.0 ps when it was stopped, runs record Top scan chains, clock tree and
 # routing).
+source $::env(TOP_SCRIPTS_DIR)/top_hold_cells.tcl
+set ::top_hold_parasitics global_routing
+
 rename repair_timing_helper flow_repair_timing_helper
 rename repair_design_helper flow_repair_design_helper
 
@@ -43,94 +46,6 @@ proc sdc_exceptions { file_name } {
     }
   }
   return $commands
-}
-
-# Delay buffers in front of each endpoint short of the hold margin, sized from its
-# slack, in rounds until every endpoint meets the margin. Every slack of a round is
-# read before the first insertion, so that the timing is updated once a round. An
-# endpoint may take only as many buffers as its setup slack allows.
-proc hold_buffer_rounds { endpoints margin label } {
-  set step 10.0
-  set setup_margin 20.0
-  set setup_step 20.0
-  set buffers 0
-  for { set round 0 } { $round < 4 } { incr round } {
-    estimate_parasitics -global_routing
-    set plan {}
-    set short 0
-    set held 0
-    foreach name $endpoints {
-      set pin [get_pins $name]
-      set hold [get_property $pin slack_min]
-      if { ![string is double -strict $hold] || $hold >= $margin } {
-        continue
-      }
-      incr short
-      set count [expr { int(ceil(($margin - $hold) / $step)) }]
-      set setup [get_property $pin slack_max]
-      if { [string is double -strict $setup] } {
-        set room [expr { max(0, int(floor(($setup - $setup_margin) / $setup_step))) }]
-        if { $room < $count } {
-          set count $room
-          incr held
-        }
-      }
-      if { $count > 0 } {
-        lappend plan $name $count
-      }
-    }
-    # The buffers go in on placement parasitics. With global-route parasitics each
-    # insertion legalized its buffer at once (2 to 3 s a buffer on this top), and the
-    # flow legalizes them all after the repair anyway. The router must still see the new
-    # nets, or the flow's legalization stops in its callback (signal 11 in addDirtyNet),
-    # so they go in within an incremental route. The buffers and their nets take
-    # different names, since both get the same number and a netlist cannot hold a cell
-    # and a net of one name.
-    global_route -start_incremental
-    estimate_parasitics -placement
-    foreach { name count } $plan {
-      set pin [get_pins $name]
-      for { set i 0 } { $i < $count } { incr i } {
-        set net [get_full_name [get_nets -of_objects $pin]]
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -load_pins $pin \
-          -buffer_name $label -net_name ${label}_wire
-      }
-      incr buffers $count
-    }
-    global_route -end_incremental
-    puts "top_grt: $label round $round, $short of [llength $endpoints] endpoints short,\
-      $held held back by setup, $buffers buffers"
-    if { ![llength $plan] } {
-      break
-    }
-  }
-  return $buffers
-}
-
-# loads of a net past buffers
-proc port_hold_loads { net } {
-  set loads {}
-  set nets [list $net]
-  while { [llength $nets] } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { ![$master isBlock] && [string match BUF* [$master getName]] } {
-        set next [[$inst findITerm Y] getNet]
-        if { $next ne "NULL" } {
-          lappend nets $next
-        }
-      } else {
-        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $loads
 }
 
 # Hold from the input ports and from the slices' outputs is repaired here alone, with
@@ -181,22 +96,11 @@ proc port_hold_repair { } {
   # global route to routing, and the ring inputs get 45 ps, since they lost up to 28 ps
   # (runs record Top clock trunk to the slices, placement order and repairs after the hold
   # repair).
-  set ring_endpoints {}
-  set other_endpoints {}
-  foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    set net [[$block findBTerm $name] getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
-      continue
-    }
-    if { [string match ring_in* $name] } {
-      lappend ring_endpoints {*}[port_hold_loads $net]
-    } else {
-      lappend other_endpoints {*}[port_hold_loads $net]
-    }
-  }
-  set buffers [hold_buffer_rounds [lsort -unique $other_endpoints] 15.0 port_hold]
-  incr buffers [hold_buffer_rounds [lsort -unique $ring_endpoints] 45.0 ring_hold]
+  lassign [input_hold_endpoints] ring_endpoints other_endpoints
+  set buffers [hold_buffer_rounds $other_endpoints 15.0 port_hold \
+    $::top_hold_cell $::top_hold_cell_step $::top_hold_cell_setup_step]
+  incr buffers [hold_buffer_rounds $ring_endpoints 45.0 ring_hold \
+    $::top_hold_cell $::top_hold_cell_step $::top_hold_cell_setup_step]
   incr buffers [hold_buffer_rounds [lsort -unique $slice_endpoints] 20.0 slice_hold]
   estimate_parasitics -global_routing
   puts [format "top_grt: worst hold from the ports and slices %.1f ps after %d buffers" \

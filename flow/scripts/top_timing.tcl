@@ -75,7 +75,7 @@ proc hold_buffer_start { inst } {
     if { [[$driver getMaster] isBlock] } {
       return slice
     }
-    if { ![string match BUF* [[$driver getMaster] getName]] } {
+    if { ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
       return register
     }
     set inst $driver
@@ -99,7 +99,7 @@ proc hold_buffer_ends { inst } {
       set load [$iterm getInst]
       if { [[$load getMaster] isBlock] } {
         lappend ends slice
-      } elseif { [string match BUF* [[$load getMaster] getName]] } {
+      } elseif { [regexp {^(BUF|HB)} [[$load getMaster] getName]] } {
         lappend nets [[$load findITerm Y] getNet]
       } elseif { [[$iterm getMTerm] getName] eq "SI" } {
         lappend ends scan
@@ -114,7 +114,7 @@ proc hold_buffer_ends { inst } {
 proc hold_buffer_causes {} {
   set counts {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp {^(hold|port_hold|ring_hold|slice_hold|grt_hold)[0-9]+$} [$inst getName] -> repair] } {
+    if { ![regexp {^(hold|cts_port_hold|port_hold|ring_hold|slice_hold|grt_hold)[0-9]+$} [$inst getName] -> repair] } {
       continue
     }
     set start [hold_buffer_start $inst]
@@ -133,10 +133,10 @@ proc hold_buffer_causes {} {
   puts "hold buffers by repair and cause"
   set total 0
   foreach key [lsort [dict keys $counts]] {
-    puts [format "  %-12s %-15s %6d" {*}$key [dict get $counts $key]]
+    puts [format "  %-13s %-15s %6d" {*}$key [dict get $counts $key]]
     incr total [dict get $counts $key]
   }
-  puts [format "  %-28s %6d" all $total]
+  puts [format "  %-29s %6d" all $total]
 }
 
 file delete $top_timing_report
