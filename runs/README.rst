@@ -153,6 +153,8 @@ e158385    top      on the slice of e158385      clock tree      -25.4    -35.8 
 ed88f2b    slice    stranded sinks, repeater     clock tree                                                 stopped, GRT-0183 in the slew repair
 85dda5a    slice    stranded sinks, no repeater  clock tree      -43.8    -544.0     -1.7                   2,470 hold cells, trial commit of the same step
 85dda5a    slice    stranded sinks, no repeater  ECO             -85.4    -984.9     -13.2            0     -130.0 before it, both steps taken out again
+ae6534a    top      HB4 hold cells at the ports  clock tree      -15.3    -59.2      -2.7                   2,997 hold cells, slice of 4956e37
+ae6534a    top      HB4 hold cells at the ports  global route    -105.1   -10,351    +6.5    0              8,967 hold cells, dealer slot registers
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -227,3 +229,4 @@ layout and sign-off figures of record are of the RTL before them.
 * Top ECO: slew buffers and a whole detailed route: ``2026-12-26-top-eco-reroute.rst``
 * Slice clock gates, stranded sinks and the reset budget: ``2026-12-26-slice-gates-sinks.rst``
 * Clean build of commit 4956e37: ``2026-12-26-clean-build.rst``
+* Top hold delay cells at the ingress pins: ``2026-12-26-top-hold-cells.rst``
