@@ -11,22 +11,20 @@ south, and the APB port sits on the north edge near the west corner.
 Sources of the figures
 ----------------------
 
-The figures come from two builds. Each table names its build, and a figure that no run
-has given is marked "not measured". The tables will take the figures of the release run
-when it is made.
+The figures come from the build of release 1.0. Each table names its build, and a
+figure that no run has given is marked "not measured".
 
 ============ =========================================================================
 Build        Contents
 ============ =========================================================================
-record       ``make signoff`` on a clean clone of commit 7963dc0: slice and top routed
-             to GDS, the sign-off runs of both levels and the project's own checks
-             (runs records Top hold repair at global route and The project's own checks
-             on the clean rebuild). The slice's run ends SIGNOFF OPEN and the top's
-             SIGNOFF FAIL, with the misses in ``signoff/pending``.
-trunk        The top of commit 6d355f0 with the clock trunk to the slices, on the slice
-             of record, routed by the flow to ``6_final.odb`` with 0 violations and read
-             from the flow's final report (runs record Top clock trunk to the slices).
-             No sign-off run was made on it.
+release      ``make signoff`` on a clean clone of commit b8cc53c, which is release 1.0:
+             slice and top routed to GDS, the sign-off runs of both levels and the scan
+             shift simulations (runs record Clean build of release 1.0). The slice's run
+             ends SIGNOFF OPEN with its misses in ``signoff/pending``. The top's run ends
+             SIGNOFF FAIL on setup at SS (-35.9 ps, and -1.0 ps at the output
+             ``m1_axis_tvalid``), hold at FF (-10.7 ps) and data slew at SS (12 pins),
+             and on pending rows of its ir, drc, clocks, slack and electrical checks
+             under which nothing fails any more.
 ============ =========================================================================
 
 Pins and budgets
@@ -35,7 +33,7 @@ Pins and budgets
 Every input is modelled as driven by a ``BUFx4_ASAP7_75t_R``, and every minimum input
 and output delay is 0. The external delay is the time that the neighbour takes of the
 943 ps period. Spans are measured from the lower left corner of the die, on the routed
-top of the record build.
+top of the release build.
 
 ===== ===== ========================= ==================================== ========== ========== =====
 Edge  Layer Span (um)                 Ports                                Clock      Outside    Load
@@ -67,46 +65,44 @@ mean clock arrival at the top's own registers, at each corner, and the chip's cl
 distribution must deliver ``clk`` to the neighbours' port registers within 30 ps of that
 mean, at SS and at FF. The table gives the arrivals after the edge at the ``clk`` pin.
 
-============================================ ============ ============ ============ ============
-Arrival after the ``clk`` pin (ps)           record, SS   record, FF   trunk, SS    trunk, FF
-============================================ ============ ============ ============ ============
-mean of the top's registers                  687.5        430.5        662.8        421.3
-earliest to latest top register              652.5 to     406.3 to     618.2 to     396.5 to
-                                             781.0        487.5        757.4        495.5
-ingress registers, mean                      714.1        448.8        714.0        455.4
-egress registers, mean                       678.8        423.6        651.9        415.0
-ring stations, mean                          678.3        424.3        648.5        412.5
-slices' ``clk`` pins                         322.3 to     219.1 to     400.3 to     255.2 to
-                                             386.7        245.5        406.8        261.3
-slices' registers, mean                      603.1 to     405.6 to     681.1 to     441.7 to
-                                             667.5        432.0        687.6        447.8
-window for the neighbours' port registers    657.5 to     400.5 to     632.8 to     391.3 to
-                                             717.5        460.5        692.8        451.3
-============================================ ============ ============ ============ ============
+============================================ ============ ============
+Arrival after the ``clk`` pin (ps)           release, SS  release, FF
+============================================ ============ ============
+mean of the top's registers                  667.9        424.0
+earliest to latest top register              632.1 to     405.3 to
+                                             699.8        480.7
+ingress registers, mean                      663.6        420.5
+egress registers, mean                       672.4        428.9
+ring stations, mean                          667.8        424.1
+slices' ``clk`` pins                         396.2 to     254.9 to
+                                             402.2        259.6
+slices' registers, mean                      675.6 to     440.2 to
+                                             681.6        444.9
+window for the neighbours' port registers    637.9 to     394.0 to
+                                             697.9        454.0
+============================================ ============ ============
 
-The figures are those of ``top_timing_final.rpt`` of each build, on extracted
-parasitics, and the record build's sign-off run reads the same means (687.5 ps at SS,
-523.9 ps at TT and 430.5 ps at FF). A slice's registers see ``clk`` at its pin plus its
-own insertion delay, 280.8 ps at SS and 186.5 ps at FF in the latency files of the
-routed slice of record, which the flow balances against. The slice's own sign-off run
-reads a mean arrival of 309.3 ps at SS and 196.9 ps at FF, and the difference from the
-latency files has not been traced. The window at TT is not given, since the budgets
-are timed at SS and FF only.
+The figures are those of ``top_timing_final.rpt`` of the release build, on extracted
+parasitics, and its sign-off run reads the same means (667.9 ps at SS, 512.0 ps at TT
+and 424.0 ps at FF). A slice's registers see ``clk`` at its pin plus its own insertion
+delay, 279.4 ps at SS and 185.3 ps at FF in the latency files of the routed slice, which
+the flow balances against. The slice's own sign-off run reads a mean arrival of 309.3 ps
+at SS and 195.9 ps at FF, and the difference from the latency files has not been
+traced. The window at TT is not given, since the budgets are timed at SS and FF only.
 
-In the record build the slices see ``clk`` 20 to 84 ps before the top's mean at SS. The
-trunk build puts them within 6.6 ps of each other, 18 to 26 ps late. The ingress
-registers at the west end see ``clk`` later than the rest, and sign-off reads a port
-register skew of 58.1 ps at SS against the limit of 47.15 ps (pending).
+The slices' registers see ``clk`` within 6.0 ps of each other, 7.7 to 13.7 ps after the
+top's mean at SS and 16.2 to 20.9 ps after it at FF. Sign-off reads a port register skew
+of 27.8 ps at SS, 28.5 ps at TT and 27.9 ps at FF against the limit of 47.15 ps, the
+largest at a register of egress lane 0.
 
-The APB budgets count from the mean arrival at the APB registers, 75.9 ps at SS,
-55.8 ps at TT and 44.6 ps at FF in the record build's sign-off run. For the trunk build
-it is not measured.
+The APB budgets count from the mean arrival at the APB registers, 72.3 ps at SS,
+52.8 ps at TT and 42.0 ps at FF in the release build's sign-off run.
 
 Ring link
 ---------
 
 ``ring_out`` is ``ring_in`` delayed by exactly two ``clk`` cycles, which the top's
-testbench measures in every run (2 cycles in the sign-off run of the record build). The
+testbench measures in every run (2 cycles in the sign-off run of the release build). The
 link has two register stations and no reset, so neither reset stops it.
 
 =========== ========================================== ===================================
@@ -122,8 +118,8 @@ Station     Registers                                  Place
 The pins spread the bits over the three slice columns in equal runs, the lowest bits in
 the west column, so the columns carry 174, 173 and 173 bits. Both stations of a bit lie
 under its column, and a bit runs from its north pin to its south pin within one column.
-Each side has 425 ps outside. The ring inputs miss hold by 12.6 ps at SS and 5.7 ps at FF in
-the record build's sign-off run (pending).
+Each side has 425 ps outside. In the release build's sign-off run the ring inputs meet
+hold with 63.2 ps to spare at SS and 32.5 ps at FF.
 
 Resets
 ------
@@ -154,42 +150,37 @@ the shift mode both resets are held high.
 Power
 -----
 
-Power is counted at TT (0.7 V) over the testbench's workload run. Each rail carries the
-current below.
+Power is counted at TT (0.7 V) over the testbench's workload run, at the top from 600 ns
+on, once the traffic has started. The top counts each slice at the power of the slice's
+own run. Each rail carries the current below.
 
 ====================================== ========= ================ ==========================================
 Consumer                               Power     Each rail        Run
 ====================================== ========= ================ ==========================================
-one slice                              70.1 mW   100 mA           sign-off run of the slice, record
-top, whole workload run                455.1 mW  650 mA           sign-off run of the top, record
-top, sustained traffic from 600 ns     458.9 mW  656 mA           power run of the top of record (runs record
-                                                                  Power grid of both levels)
-top's own cells, sustained traffic     38.1 mW   54 mA            the same power run
+one slice                              72.1 mW   103 mA           sign-off run of the slice, release
+top, sustained traffic from 600 ns     470.1 mW  672 mA           sign-off run of the top, release
+top's own cells, sustained traffic     37.4 mW   53 mA            the same sign-off run
 ====================================== ========= ================ ==========================================
 
-For the trunk build power is not measured. At 656 mA a bump carries 9.1 mA on average.
-A slice draws its 100 mA on each rail over 170.2 x 116.6 um, so a bump over the slices
-carries about 12.6 mA.
+At 672 mA a bump carries 9.3 mA on average. A slice draws its 103 mA on each rail over
+170.2 x 116.6 um, so a bump over the slices carries about 13.0 mA.
 
 Static IR drop is limited to 3% of the supply on each rail, shared as 1.0% inside the
 slice and 2.0% at the top, because the drops of the two levels add.
 
-======= ======= ===================== ===================== ===================== =====================
-Level   Limit   VDD, sign-off run     VSS, sign-off run     VDD, resized grid     VSS, resized grid
-======= ======= ===================== ===================== ===================== =====================
-slice   1.0%    1.61%, 11.3 mV        1.75%, 12.2 mV        0.69%, 4.8 mV         0.76%, 5.3 mV
-top     2.0%    3.49%, 24.4 mV        4.16%, 29.1 mV        1.11%, 7.8 mV         1.46%, 10.2 mV
-======= ======= ===================== ===================== ===================== =====================
+======= ======= ===================== =====================
+Level   Limit   VDD, sign-off run     VSS, sign-off run
+======= ======= ===================== =====================
+slice   1.0%    0.70%, 4.9 mV         0.76%, 5.3 mV
+top     2.0%    0.96%, 6.7 mV         1.30%, 9.1 mV
+======= ======= ===================== =====================
 
-The sign-off columns are those of the record build. The grids were sized again after it
-(runs record Power grid of both levels). The resized columns come from a scratch analysis
-with sign-off's settings on the routed databases of record, and no level has been
-routed or signed off with the new grids.
+The figures are those of the release build, on the grids of the runs record Power grid
+of both levels.
 
 The static IR analysis of the top holds each bump at the supply voltage, as a 16 um pad
 over the four M9 straps of its rail beneath it, so the chip's bump plan must give the
-top at least the bumps below. The top's figures for the resized grid rest on this plan,
-while the sign-off run of record had the bump columns of the grid before it. A sparser plan
+top at least the bumps below. The top's sign-off figures rest on this plan. A sparser plan
 has not been analysed, and the drop in the package is outside these figures.
 Coordinates are from the top's lower left corner.
 
@@ -221,19 +212,18 @@ top     M2 to M7, only M6 and M7 over the slices,    M1 and M2 rails and M5 stra
 Neither level puts a signal on M8 or M9, and M1 carries no signal wire in either. The
 routed wire by layer is:
 
-====== ============== ============== ==============
-Layer  slice, record  top, record    top, trunk
-====== ============== ============== ==============
-M2     64,001 um      259,889 um     248,161 um
-M3     110,896 um     250,365 um     259,928 um
-M4     46,416 um      225,720 um     219,161 um
-M5     31,929 um      100,545 um     102,002 um
-M6                    95,364 um      107,256 um
-M7                    165,903 um     162,468 um
-====== ============== ============== ==============
+====== =============== ===============
+Layer  slice, release  top, release
+====== =============== ===============
+M2     64,043 um       249,319 um
+M3     102,656 um      225,900 um
+M4     42,200 um       209,043 um
+M5     34,636 um       98,545 um
+M6                     92,683 um
+M7                     158,119 um
+====== =============== ===============
 
-The record columns are sign-off's figures, and the trunk column is the detailed
-router's log.
+The figures are those of the sign-off runs.
 
 Scan
 ----
@@ -246,19 +236,19 @@ at 40% of the period each way: 377.2 ps for ``scan_en`` and ``scan_in[14:0]`` in
 functional mode, and 4 ns in the shift mode. ``scan_in[15]`` and ``scan_out[15]`` are
 timed on ``apb_pclk``.
 
-======= ============================================ ================ ================
-Chains  Path                                         Flops, record    Flops, trunk
-======= ============================================ ================ ================
-0 to 3  chain *n* of slices 0, 1 and 2 in series     2,949 or 2,952   2,949 or 2,952
-4 to 7  chain *n* - 4 of slices 3, 4 and 5           2,949 or 2,952   2,949 or 2,952
-8 to 14 the top's ``clk`` flops                      1,273            1,288 or 1,289
-15      the top's ``apb_pclk`` flops                 84               84
-======= ============================================ ================ ================
+======= ============================================ ================
+Chains  Path                                         Flops, release
+======= ============================================ ================
+0 to 3  chain *n* of slices 0, 1 and 2 in series     3,165 or 3,168
+4 to 7  chain *n* - 4 of slices 3, 4 and 5           3,165 or 3,168
+8 to 14 the top's ``clk`` flops                      1,288 or 1,289
+15      the top's ``apb_pclk`` flops                 84
+======= ============================================ ================
 
 Each chain enters at ``scan_in`` *c* on the west edge and leaves at ``scan_out`` *c* on
-the east edge. A full load takes 2,952 shift cycles, 29.5 us at 100 MHz. The shift
-simulation passes through all 16 chains of the record build (``make top-scan-shift``).
-The trunk build's chains are read from its ``scan_chains.txt`` and were not simulated.
+the east edge. A full load takes 3,168 shift cycles, 31.7 us at 100 MHz. The shift
+simulation passes through all 16 chains of the release build (``make top-scan-shift``),
+and through the slice's four chains (``make slice-scan-shift``).
 
 Slice port budgets
 ------------------
@@ -306,12 +296,12 @@ on the SRAMs in place of the 5% of the cells. These figures rest on it and are
 estimates:
 
 * every timing path that starts or ends at an SRAM pin inside the slice, among them the
-  slice's worst setup path (-168.6 ps at SS, the drain's search into the offset SRAM's
-  read address);
+  slice's worst hold path (-1.5 ps at FF, from the link's skid buffer into the staging
+  SRAM's write data);
 * the slice's clock tree, which loads the SRAM clock pins with the typical view's
-  capacitance at every corner, and thereby the slice's insertion delay of 280.8 ps at SS
-  and 186.5 ps at FF and the top's clock figures above;
-* the power of the SRAMs, 52.1 mW of the slice's 70.1 mW, and with it the supply
+  capacitance at every corner, and thereby the slice's insertion delay of 279.4 ps at SS
+  and 185.3 ps at FF and the top's clock figures above;
+* the power of the SRAMs, 52.1 mW of the slice's 72.1 mW, and with it the supply
   currents and every static IR figure of both levels. Sign-off adds the specification's
   3.0 mW for each 256x128 SRAM and 1.2 mW for each 64x64 SRAM to the typical view's power
   at the workload.
