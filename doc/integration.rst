@@ -313,14 +313,6 @@ insertion delay.
 Hand-off views
 --------------
 
-The slice is delivered as its LEF abstract, its timing views written one corner per
-session from an SDC without a driving cell, its pin order file and its budget file. The
-top is delivered as its GDS merged with the slice GDS, its netlist, SPEF and SDC by mode.
-None of these views is released yet.
-
-Hand-off views
---------------
-
 ``make handoff`` collects the views of both levels in ``build/handoff`` from finished
 results and runs no flow stage. Its inputs default to the routed results, the sign-off run
 folders and the check outputs under ``build``, and ``HANDOFF_BUILD`` points them at another
