@@ -21,10 +21,9 @@ release      ``make signoff`` on a clean clone of commit b8cc53c, which is relea
              slice and top routed to GDS, the sign-off runs of both levels and the scan
              shift simulations (runs record Clean build of release 1.0). The slice's run
              ends SIGNOFF OPEN with its misses in ``signoff/pending``. The top's run ends
-             SIGNOFF FAIL on setup at SS (-35.9 ps, and -1.0 ps at the output
-             ``m1_axis_tvalid``), hold at FF (-10.7 ps) and data slew at SS (12 pins),
-             and on pending rows of its ir, drc, clocks, slack and electrical checks
-             under which nothing fails any more.
+             SIGNOFF FAIL only on pending rows under which nothing fails any more, and
+             its open misses are setup at SS (-35.9 ps, and -1.0 ps at the output
+             ``m1_axis_tvalid``), hold at FF (-10.7 ps) and data slew at SS (12 pins).
 ============ =========================================================================
 
 Pins and budgets
