@@ -158,7 +158,9 @@ failed stage again. ``SIGNOFF_RECORD=--record`` renews ``runs/signoff.csv`` from
 sign-off runs. On a clean clone of commit 7963dc0 it took 5 h 50 min on 15 cores (runs
 record Top hold repair at global route). On a clean clone of commit 4956e37 the slice
 reached its views in 1 h 53 min and the top's route failed 4 h 11 min in (runs record
-Clean build of commit 4956e37).
+Clean build of commit 4956e37). The clean build of release 1.0 took 6 h 4 min in two
+starts, of which the slice's views took 1 h 33 min, the top's detailed route 1 h 37 min
+and the top's sign-off run 60 min (runs record Clean build of release 1.0).
 
 ===================== ======================================================================
 Target                Check

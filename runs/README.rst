@@ -155,6 +155,13 @@ ed88f2b    slice    stranded sinks, repeater     clock tree                     
 85dda5a    slice    stranded sinks, no repeater  ECO             -85.4    -984.9     -13.2            0     -130.0 before it, both steps taken out again
 ae6534a    top      HB4 hold cells at the ports  clock tree      -15.3    -59.2      -2.7                   2,997 hold cells, slice of 4956e37
 ae6534a    top      HB4 hold cells at the ports  global route    -105.1   -10,351    +6.5    0              8,967 hold cells, dealer slot registers
+b8cc53c    slice    release 1.0, clean build     ECO             -47.3    -398.2     -1.5             0     as commit 29059ef with the ECO of 53f1e1b
+b8cc53c    slice    release 1.0, clean build     sign-off        -47.3    -398.2     -1.5             pass  OPEN, 24 passed, 72.1 mW, IR 0.76%
+b8cc53c    top      release 1.0, clean build     clock tree      -1.9     -1.9       -0.7                   3,167 hold cells, 2,727 HB4xp67
+b8cc53c    top      release 1.0, clean build     global route    -5.7     -9.5       -5.1    0              9,962 hold cells, 3,716 HB4xp67
+b8cc53c    top      release 1.0, clean build     detailed route                                       0     8 passes, 1,033,608 um, peak 25.5 GB
+b8cc53c    top      release 1.0, clean build     final           -35.9    -1,026.9   -10.7                  extracted, flow report
+b8cc53c    top      release 1.0, clean build     sign-off        -35.9    -1,073.0   -10.7            pass  FAIL on stale rows, 22 passed, IR 1.30%
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -189,6 +196,13 @@ Records
 * Reset tests and the surviving mutants: ``2026-12-26-reset-and-mutant-tests.rst``
 * Hand-off views of the clean rebuild: ``2026-12-26-handoff.rst``
 * Late clock gates at the top, channel branches and the ECO route in the slice: ``2026-12-26-clock-domains.rst``
+* Top ECO after routing, on a copy of the routed top of commit 6d355f0: ``2026-12-26-top-eco.rst``
+* Slice ECO: slew on detoured wires and a whole detailed route: ``2026-12-26-slice-eco-slew.rst``
+* Top ECO: slew buffers and a whole detailed route: ``2026-12-26-top-eco-reroute.rst``
+* Slice clock gates, stranded sinks and the reset budget: ``2026-12-26-slice-gates-sinks.rst``
+* Clean build of commit 4956e37: ``2026-12-26-clean-build.rst``
+* Top hold delay cells at the ingress pins: ``2026-12-26-top-hold-cells.rst``
+* Clean build of release 1.0: ``2026-12-26-release-1.0.rst``
 
 RTL freeze
 ----------
@@ -222,11 +236,5 @@ found one more deep path into an SRAM pin, the scan's prefix sums into the offse
 write data (13 logic stages), and the scan now writes the offsets from a register. The
 benches pass with the same batch period and latency.
 
-Neither level has been built to GDS and signed off on these last two changes, so the
-layout and sign-off figures of record are of the RTL before them.
-* Top ECO after routing, on a copy of the routed top of commit 6d355f0: ``2026-12-26-top-eco.rst``
-* Slice ECO: slew on detoured wires and a whole detailed route: ``2026-12-26-slice-eco-slew.rst``
-* Top ECO: slew buffers and a whole detailed route: ``2026-12-26-top-eco-reroute.rst``
-* Slice clock gates, stranded sinks and the reset budget: ``2026-12-26-slice-gates-sinks.rst``
-* Clean build of commit 4956e37: ``2026-12-26-clean-build.rst``
-* Top hold delay cells at the ingress pins: ``2026-12-26-top-hold-cells.rst``
+Both changes are in release 1.0, whose clean build took both levels to GDS and through
+their sign-off runs (runs record Clean build of release 1.0).

@@ -1,34 +1,34 @@
 name,figure,value
 shp_slice,bench_batch_cycles,291
 shp_slice,bench_slice_close_latency_cycles,83
-shp_slice,cell_area_um2,5226.1
+shp_slice,cell_area_um2,5238.93
 shp_slice,core_area_um2,19569.4
 shp_slice,die_area_um2,19853.1
 shp_slice,excepted_endpoints,4
 shp_slice,exceptions,6
-shp_slice,hold_slack_ns,0.008844
+shp_slice,hold_slack_ns,-0.001479
 shp_slice,max_delays_ns,10.943
 shp_slice,period_ns,0.943
-shp_slice,power_mw,72.193
-shp_slice,setup_slack_ns,-0.045263
+shp_slice,power_mw,72.1198
+shp_slice,setup_slack_ns,-0.047258
 shp_slice,synth_cells,32158
 shp_slice,timed_endpoints,19212
-shp_slice,wire_length_um,244457
+shp_slice,wire_length_um,243535
 shp_top,bench_batch_cycles,291
 shp_top,bench_ingress_latency_cycles,3
 shp_top,bench_ring_latency_cycles,2
 shp_top,bench_rows_per_cycle,5.278
 shp_top,bench_stalled_rows_per_cycle,5.277
-shp_top,cell_area_um2,8450.67
+shp_top,cell_area_um2,7509.94
 shp_top,core_area_um2,175841
 shp_top,die_area_um2,176751
 shp_top,excepted_endpoints,458
 shp_top,exceptions,23
-shp_top,hold_slack_ns,-0.012604
+shp_top,hold_slack_ns,-0.010702
 shp_top,max_delays_ns,0.943
 shp_top,period_ns,0.943
-shp_top,power_mw,455.124
-shp_top,setup_slack_ns,-0.12149
-shp_top,synth_cells,33505
-shp_top,timed_endpoints,41243
-shp_top,wire_length_um,1.09779e+06
+shp_top,power_mw,470.104
+shp_top,setup_slack_ns,-0.035911
+shp_top,synth_cells,30862
+shp_top,timed_endpoints,41683
+shp_top,wire_length_um,1.03361e+06
