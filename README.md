@@ -21,14 +21,15 @@ described in `doc/flow.rst`). The routed slice of the same build is in
 ## Status
 
 Release 1.0 is commit b8cc53c. The design is not signed off. The commits after it change
-only documents, the layout pictures, the run records and the pending rows. `make signoff` ran on a
-clean clone of it (runs record Clean build of release 1.0), and the figures below come
-from that run unless a row names another. Both levels were built to GDS. The slice's
-sign-off run ended SIGNOFF OPEN with 24 checks passed. The top's ended SIGNOFF FAIL with
-22 checks passed, failing only on pending rows under which nothing failed any more
-(hold at SS and TT, clocks, static IR drop and DRC, all now met), so that its verdict
-without them is SIGNOFF OPEN. Every miss stands with its figure and cause in `signoff/pending`. The SRAM figures are
-estimates, because the platform's SRAMs have a typical view only.
+only documents, the layout pictures, the run records and the pending rows. `make signoff`
+ran on a clean clone of it (runs record Clean build of release 1.0), and the figures
+below come from that run unless a row names another. Both levels were built to GDS. The
+slice's sign-off run ended SIGNOFF OPEN with 24 checks passed. The top's ended SIGNOFF
+FAIL with 22 checks passed, failing only on pending rows under which nothing failed any
+more (hold at SS and TT, clocks, static IR drop and DRC, all now met), so that its
+verdict without them is SIGNOFF OPEN. Every miss stands with its figure and cause in
+`signoff/pending`. The SRAM figures are estimates, because the platform's SRAMs have a
+typical view only.
 
 Closed:
 
