@@ -93,8 +93,9 @@ Top
 ================== ======================================== ==================================================
 Target             Stage                                    Project files hashed
 ================== ======================================== ==================================================
-``top-abstract``   slice LEF and Liberty (slow, fast,       ``top_slice_abstract.tcl``, the slice database and
-                   typical), one session a corner           SPEF, the slice's SDC and budget file
+``top-abstract``   slice LEF and Liberty (slow, fast,       ``top_slice_abstract.tcl``, ``view_input_checks.tcl``,
+                   typical), one session a corner, input    the slice database and SPEF, the slice's SDC and
+                   checks derated                           budget file
 ``top-synth``      Yosys with the slices as black boxes,    ``config.mk``, the top's SDCs, ``top_scan_swap.tcl``,
                    scan flops swapped in                    the slice views, the RTL
 ``top-floorplan``  outline, slices, pins, supply grid,      ``flow/shp_top.pins``, ``top_floorplan.tcl``,

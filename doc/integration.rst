@@ -353,7 +353,12 @@ and ``fast`` at FF. The slice's come from the abstract stage's own script
 without its ``set_driving_cell`` and ``set_load`` lines, with the routed clock tree
 propagated and ``scan_en`` free, so the views hold the scan arcs as well. Each view gives
 its level's clock tree as clock tree path arcs at its ``clk`` pin, and its
-clock-to-output arcs count from that pin. ``write_timing_model`` declares ``VDD`` and
+clock-to-output arcs count from that pin. ``write_timing_model`` leaves the constraints'
+5% derate out of the setup and hold checks at the inputs, while a derate at the level
+above scales only the delay arcs, so ``flow/scripts/view_input_checks.tcl`` takes each
+input's checks again from its slack with the derate in place and writes them over the
+tool's (runs record Slice views without the derates on their input checks). A check that
+an exception sets, such as ``rst_n`` under its maximum delay, stays as written. ``write_timing_model`` declares ``VDD`` and
 ``VSS`` as plain input pins of no capacitance.
 
 Sign-off extracts once with the kit's single RC deck and writes the same SPEF for each

@@ -25,8 +25,10 @@ set_clock_latency -source 0 [all_clocks]
 set_propagated_clock [all_clocks]
 report_clock_latency -clock clk -digits 1
 
-write_timing_model -library_name shp_top_$corner -cell_name shp_top \
-  $::env(ABSTRACT_DIR)/shp_top_$corner.lib
+set view $::env(ABSTRACT_DIR)/shp_top_$corner.lib
+write_timing_model -library_name shp_top_$corner -cell_name shp_top $view
+source [file join [file dirname [file normalize [info script]]] view_input_checks.tcl]
+view_input_checks $view handoff_top_abstract
 if { [info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) } {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/shp_top.lef
 }

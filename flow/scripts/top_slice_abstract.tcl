@@ -57,85 +57,8 @@ if { $tree } {
 set view $::env(ABSTRACT_DIR)/shp_slice_$corner.lib
 write_timing_model -library_name shp_slice_$corner -cell_name shp_slice $view
 
-# Derated input checks
-# write_timing_model leaves the constraints' derates out of the setup and hold checks at
-# the inputs, and the top's derate scales only the view's delay arcs. The top therefore
-# read hold into the slices about 11.5 ps better than flat timing at FF on release 1.0
-# (in_row[37] of u_slice_0). Each input's checks are taken again from its slack with the
-# input at the clock's edge and no uncertainty, once with the derates and once without.
-# Where the figure without them is the view's own, the derated one replaces it. Others,
-# such as rst_n under its maximum delay, stay as written.
-set clock [get_clocks clk]
-set period [get_property $clock period]
-set_clock_uncertainty 0 $clock
-set inputs [get_ports -filter "direction == input"]
-set inputs [lsearch -all -inline -not -exact $inputs [get_ports clk]]
-set_input_delay 0 -clock $clock $inputs
-
-proc input_checks { ports period } {
-  set checks {}
-  foreach port $ports {
-    foreach {kind side} {hold_rising min setup_rising max} {
-      foreach edge {rise fall} {
-        set slack [get_property $port slack_${side}_$edge]
-        if { ![string is double -strict $slack] || abs($slack) > 1e20 } {
-          continue
-        }
-        set value [expr { $side eq "min" ? -$slack : $period - $slack }]
-        dict set checks "[get_full_name $port] $kind ${edge}_constraint" $value
-      }
-    }
-  }
-  return $checks
-}
-
-set derated [input_checks $inputs $period]
-unset_timing_derate
-set underated [input_checks $inputs $period]
-
-set file [open $view]
-set lines [split [read $file] "\n"]
-close $file
-set pin ""
-set related ""
-set kind ""
-set constraint ""
-set replaced 0
-set kept {}
-set patched {}
-foreach line $lines {
-  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> name] } {
-    set pin $name
-  } elseif { [regexp {related_pin : "([^"]+)"} $line -> name] } {
-    set related $name
-  } elseif { [regexp {timing_type : (\w+);} $line -> name] } {
-    set kind $name
-  } elseif { [regexp {^\s*(rise_constraint|fall_constraint)\(} $line -> name] } {
-    set constraint $name
-  } elseif { $constraint ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail] } {
-    set key "$pin $kind $constraint"
-    if { $related eq "clk" && [dict exists $underated $key] } {
-      if { abs([dict get $underated $key] - $value) < 0.01 } {
-        set line [format "%s%.5f%s" $head [dict get $derated $key] $tail]
-        incr replaced
-      } else {
-        lappend kept [format "%s %.3f (%.3f without derates)" $key $value [dict get $underated $key]]
-      }
-    }
-    set constraint ""
-  }
-  lappend patched $line
-}
-if { $replaced == 0 } {
-  error "top_slice_abstract: no input check of $view was found again without derates"
-}
-set file [open $view w]
-puts -nonewline $file [join $patched "\n"]
-close $file
-puts "top_slice_abstract: $replaced input checks derated, [llength $kept] kept as written"
-foreach entry $kept {
-  puts "top_slice_abstract: kept $entry"
-}
+source [file join [file dirname [file normalize [info script]]] view_input_checks.tcl]
+view_input_checks $view top_slice_abstract
 if { [info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) } {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/shp_slice.lef
 }
