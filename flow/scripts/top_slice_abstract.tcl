@@ -54,8 +54,11 @@ if { $tree } {
   puts "top_slice_abstract: no clock tree in [file tail $::env(SLICE_ODB)], the clock stays ideal"
 }
 
-write_timing_model -library_name shp_slice_$corner -cell_name shp_slice \
-  $::env(ABSTRACT_DIR)/shp_slice_$corner.lib
+set view $::env(ABSTRACT_DIR)/shp_slice_$corner.lib
+write_timing_model -library_name shp_slice_$corner -cell_name shp_slice $view
+
+source [file join [file dirname [file normalize [info script]]] view_input_checks.tcl]
+view_input_checks $view top_slice_abstract
 if { [info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) } {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/shp_slice.lef
 }
