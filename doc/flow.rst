@@ -67,8 +67,9 @@ Target              Stage                                    Project files hashe
 ``slice-grt``       global route                             ``route.mk``, ``slice_grt_setup.tcl``,
                                                              ``slice_route_grt.tcl``
 ``slice-route``     detailed route and fill                  ``route.mk``
-``slice-eco``       repair on extracted parasitics and a     ``slice_eco_extract.tcl``, ``slice_eco.tcl`` and
-                    whole detailed route                     the scripts of the tree stage that it sources
+``slice-eco``       repair on extracted parasitics and a     ``slice_eco_extract.tcl``, ``slice_eco.tcl``,
+                    whole detailed route                     ``slice_eco_clock.tcl`` and the scripts of the
+                                                             tree stage that it sources
 ``slice-final``     final report and GDS                     ``route.mk``
 ``slice-views``     LEF and Liberty of the routed slice      as ``top-abstract``
 =================== ======================================== ==================================================
@@ -81,10 +82,14 @@ leaf (``slice_scan_chains.tcl``). Its repair works on global-route parasitics, s
 global route stage runs without a repair of its own. Global and detailed routing run on
 eight threads, the stages before them on four. The ECO reads the routed and filled
 database (``5_3_fillcell.odb``) and writes ``5_route.odb``, so the final stage takes its
-result. Its first session extracts the routed wires. The second repairs hold at the SRAM
-pins, then hold, slew and setup on the extracted wires, buffers the loads that are still
-near the slew limit on their routed detours, and routes every signal net again on the
-incremental global route's guides. ``slice-views`` writes the routed slice's LEF and its
+result. Its first session extracts the routed wires. The second gives a buffer of its own
+to register clock pins over 54 ps of slew at SS, clocks later by delay buffers the
+registers whose inputs miss a setup margin of 20 ps while their outputs have room
+(``slice_eco_clock.tcl``), and repairs slew, setup to 20 ps, hold at the SRAM pins to
+20 ps and the other hold to 10 ps on the extracted wires, with 30 ps at the inputs of the
+registers on the new clock buffers. It buffers the loads that are still near the slew
+limit on their routed detours, repairs the hold that those buffers take, and routes every
+signal net again on the incremental global route's guides. ``slice-views`` writes the routed slice's LEF and its
 Liberty for each corner, in a session a corner, for the top's sign-off.
 
 Top

@@ -39,6 +39,14 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 eco_report "before, extracted parasitics, functional mode"
 
+# The whole detailed route at the end of the ECO moves wires that the repairs read. On
+# release 1.0 it took setup from -17.5 ps after the repair to -47.3 ps, and hold at an
+# SRAM input from the margin of 10 ps to -1.5 ps at FF, so the ECO repairs setup to a
+# margin of 20 ps and the SRAM inputs' hold to 20 ps.
+set ::eco_setup_margin 20.0
+set ::slice_sram_hold_margin [expr { $::env(HOLD_SLACK_MARGIN) + 10 }]
+source [file join [file dirname [file normalize [info script]]] slice_eco_clock.tcl]
+
 # Slew and capacitance are repaired on the extracted wires with the margins that the
 # global route repair could not carry. Setup is repaired with scan_en low, hold with it
 # free so that the shift paths into SI are covered.
@@ -48,10 +56,53 @@ eco_report "before, extracted parasitics, functional mode"
 repair_design -slew_margin 30 -cap_margin 10
 # Buffers taken out by the setup repair stopped the incremental route with GRT-0703 (no
 # segment at the pin), so the repair sizes, swaps and buffers only.
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer"
+repair_timing -setup -setup_margin $::eco_setup_margin -sequence "sizeup,swap,buffer"
 unset_case_analysis [get_ports scan_en]
 source [file join [file dirname [file normalize [info script]]] slice_sram_hold.tcl]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# inputs of the registers on the ECO's clock buffers
+# Their clock nets are new and stand on placement estimates until the route, which took
+# the drain queue registers behind the clock sink buffers of release 1.0's slice from the
+# margin of 10 ps to -9.5 ps at FF. Their data and scan inputs get delay buffers to a
+# margin of 30 ps, as far as their setup slack allows.
+set moved_inputs {}
+foreach clock_pin $::eco_clock_moved {
+  foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"] {
+    if { [regexp {/(D|SI)$} [get_full_name $pin]] } {
+      lappend moved_inputs $pin
+    }
+  }
+}
+set moved_hold_buffers 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set plan {}
+  foreach pin $moved_inputs {
+    set hold [get_property $pin slack_min]
+    if { ![string is double -strict $hold] || $hold >= 30.0 } {
+      continue
+    }
+    set count [expr { int(ceil((30.0 - $hold) / 10.0)) }]
+    set setup [get_property $pin slack_max]
+    if { [string is double -strict $setup] } {
+      set count [expr { min($count, max(0, int(floor(($setup - 20.0) / 20.0)))) }]
+    }
+    if { $count > 0 } {
+      lappend plan $pin $count
+    }
+  }
+  foreach { pin count } $plan {
+    for { set i 0 } { $i < $count } { incr i } {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_full_name [get_nets -of_objects $pin]] \
+        -load_pins $pin -buffer_name eco_clock_hold -net_name eco_clock_hold_net
+    }
+    incr moved_hold_buffers $count
+  }
+  if { ![llength $plan] } {
+    break
+  }
+}
+puts "slice_eco: $moved_hold_buffers delay buffers at the inputs of [llength $::eco_clock_moved] registers on new clock buffers"
 
 # The outputs get 15 ps more hold margin than the rest. Sign-off read the outputs of
 # the slice of commit 309e1e2 13 ps worse than this repair did (-9.1 ps at FF against
@@ -156,6 +207,14 @@ dict for { net loads } $slow_loads {
 }
 puts "slice_eco: $slew_buffers buffers for loads over [format %.0f $slew_threshold] ps"
 
+# hold of the paths that the slew buffers made faster
+# The slew buffers go in after the hold repairs, and on release 1.0's slice the worst
+# hold after legalization was -17.2 ps with them.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+eco_report "repaired, changed nets on placement estimates, functional mode"
+
 # Only new and resized cells move in legalization.
 set moved {}
 foreach inst [$block getInsts] {
@@ -177,6 +236,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement
+eco_report "after legalization, changed nets on placement estimates, functional mode"
 
 # Every signal wire is taken off and the slice is routed again on its guides. A route of
 # the changed nets alone stopped on DRT-1231 at flops that the ECO left alone, and two

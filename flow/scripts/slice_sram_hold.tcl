@@ -10,7 +10,8 @@
 # only lengthen the nets between those buffers and the pins.
 set block [ord::get_db_block]
 set hold_cell BUFx2_ASAP7_75t_R
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+# The ECO asks for more (slice_eco.tcl).
+set hold_margin [expr { [info exists ::slice_sram_hold_margin] ? $::slice_sram_hold_margin : $::env(HOLD_SLACK_MARGIN) }]
 
 set branch_nets {}
 set branches 0
@@ -65,7 +66,10 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+set flow_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 repair_timing_helper -hold
+set ::env(HOLD_SLACK_MARGIN) $flow_hold_margin
 foreach net $held {
   $net setDoNotTouch 0
 }
