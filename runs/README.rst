@@ -204,6 +204,7 @@ Records
 * Top hold delay cells at the ingress pins: ``2026-12-26-top-hold-cells.rst``
 * Clean build of release 1.0: ``2026-12-26-release-1.0.rst``
 * Slice views without the derates on their input checks: ``2026-12-27-slice-view-derates.rst``
+* Slice ECO: clock sink buffers, useful skew and margins for the route: ``2026-12-27-slice-eco-clock.rst``
 
 RTL freeze
 ----------
