@@ -204,8 +204,11 @@ flat-timing-bad:
 
 # The flat run's own verdict belongs to flat-timing. Its port tables are compared whenever
 # their sessions ended, and port_slack.py fails on any table that is missing or cut short.
+# PORT_SLACK_FLAT=reuse takes the flat run that make signoff has just made.
+PORT_SLACK_FLAT ?= run
 port-slack:
-	$(MAKE) --no-print-directory flat-timing || echo "port-slack: flat-timing failed, its port tables are still compared"
+	$(if $(filter reuse,$(PORT_SLACK_FLAT)),@echo "port-slack: the port tables of the last flat-timing run are compared",\
+	  $(MAKE) --no-print-directory flat-timing || echo "port-slack: flat-timing failed, its port tables are still compared")
 	scripts/flat_timing.py slice $(FLAT_OUT)/slice --slice-run $(FLAT_SLICE_RUN) --clocks $(FLAT_CLOCKS)
 	scripts/port_slack.py $(FLAT_OUT)/flat $(FLAT_OUT)/slice $(FLAT_OUT)/port_slack.txt
 
@@ -282,6 +285,8 @@ flat-standin:
 # their make dependencies would otherwise start the failed stage again.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from the two sign-off runs.
 SIGNOFF_RECORD ?=
+# The top's sign-off run has the machine to itself, and its DRC takes most of it.
+TOP_SIGNOFF_JOBS ?= 14
 .PHONY: signoff
 signoff:
 	@status=0; mkdir -p build; rm -f build/signoff_slice.status; \
@@ -297,8 +302,8 @@ signoff:
 	wait $$slice_job; cat build/signoff_slice.log; \
 	[ "$$(cat build/signoff_slice.status 2>/dev/null)" = 0 ] || { echo "== failed: slice sign-off or scan shift"; status=1; }; \
 	if [ $$top_built = 1 ]; then \
-	  step $(SIGNOFF) run signoff/shp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
-	  for check in top-scan-shift vt-check flat-timing port-slack utilization; do \
+	  step $(SIGNOFF) run signoff/shp_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RECORD); \
+	  for check in top-scan-shift vt-check flat-timing "port-slack PORT_SLACK_FLAT=reuse" utilization; do \
 	    step $(MAKE) --no-print-directory $$check; \
 	  done; \
 	else \

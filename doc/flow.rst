@@ -111,10 +111,9 @@ Target             Stage                                    Project files hashed
 ``top-grt``        global route, setup and hold repair      ``top_grt_setup.tcl``, ``top_hold_cells.tcl``,
                                                             ``top_grt_report.tcl``, ``top_timing.tcl``,
                                                             ``top_clock_latency.tcl``
-``top-route``      detailed route and fill                  ``config.mk``, ``top_route_end.tcl``
+``top-route``      first pass of the detailed route, fill   ``config.mk``, ``top_route_end.tcl``
 ``top-eco``        repair on extracted parasitics and a     ``top_eco_extract.tcl``, ``top_eco.tcl``
-                   whole detailed route; run on its own,
-                   not yet ahead of ``top-final``
+                   whole detailed route
 ``top-final``      extraction at each corner and the final  ``top_final_rc.tcl``, ``top_final_report.tcl``,
                    report (``top_timing_final.rpt``)        ``top_timing.tcl``, ``top_clock_latency.tcl``
 ``top-gds``        GDS with the slice GDS merged            the slice GDS (``TOP_SLICE_GDS``)
@@ -139,10 +138,14 @@ with HB4xp67, then the paths from the slices' outputs to 20 ps and every registe
 pin and slice input to 10 ps with BUFx2. One HB4xp67 gives about three times the delay of
 a BUFx2 at FF in 1.4 times its width, so the ingress pins at the west edge take a third
 of the cells. Slew is repaired with a margin of 20%, and again after the hold repair. The
-detailed router runs on 10 threads, since at 14 it was stopped by the kernel at 48.9 GB,
-and stops after its pass 12, or earlier without violations, with no antenna repair,
-since the kit has no antenna rules.
-``top-gds`` needs the routed slice's GDS.
+detailed router runs on 10 threads, since at 14 it was stopped by the kernel at 48.9 GB.
+Its route serves the ECO's extraction only, so it stops after its first pass, which lays
+every net with violations left, and there is no antenna repair, since the kit has no
+antenna rules. The ECO reads the routed and filled database and the
+extracted wires, repairs slew, setup and hold with the slice views' input checks, and
+routes every signal net again on the incremental global route's guides, on the route
+stage's 10 threads. Its database stands in for the route stage's, so ``top-final`` takes
+it. ``top-gds`` needs the routed slice's GDS.
 
 Sign-off and the project's checks
 ---------------------------------
@@ -151,8 +154,9 @@ Sign-off and the project's checks
 command on each and then the project's own checks. Each step runs even when one before it
 fails, and the target fails if any did. The steps are ``slice-views``, then ``signoff run
 signoff/shp_slice.toml`` and ``slice-scan-shift`` beside ``top-abstract`` on the routed
-slice and ``top-gds``, then ``signoff run signoff/shp_top.toml``, ``top-scan-shift``,
-``vt-check``, ``flat-timing``, ``port-slack`` and ``utilization``. The steps after
+slice and ``top-gds``, then ``signoff run signoff/shp_top.toml`` on 14 jobs,
+``top-scan-shift``, ``vt-check``, ``flat-timing``, ``port-slack`` on the flat run just made
+(``PORT_SLACK_FLAT=reuse``) and ``utilization``. The steps after
 ``top-gds`` run only when the top was built, since their make dependencies would start a
 failed stage again. ``SIGNOFF_RECORD=--record`` renews ``runs/signoff.csv`` from the two
 sign-off runs. On a clean clone of commit 7963dc0 it took 5 h 50 min on 15 cores (runs

@@ -92,7 +92,7 @@ proc port_hold_loads { net } {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if { ![$master isBlock] && [string match BUF* [$master getName]] } {
+      if { ![$master isBlock] && [regexp {^(BUF|HB)} [$master getName]] } {
         set next [[$inst findITerm Y] getNet]
         if { $next ne "NULL" } {
           lappend nets $next
