@@ -46,13 +46,45 @@ From the ECO log::
   top_eco: fast setup WNS   172.2 ps TNS       0.0 ps, hold WNS    2.9 ps TNS      0.0 ps
   top_eco: detailed route violations 0
 
-The repairs resized or added 1,284 cells, 309 of them hold buffers of the general repair
-and 227 slew buffers. The whole detailed route took 1 h 52 min at 10 threads and
+The repairs resized or added 1,284 cells, among them 309 hold buffers of the general
+repair, 14 at the ports and slice outputs, 227 buffers of the slew repair and 23 beside
+loads near the slew limit. The whole detailed route took 1 h 52 min at 10 threads and
 28.8 GB at its peak, and ended with no violation after its sixth pass (pass index 5). It took 34 ps of setup
 from the repaired paths, as the slice's route does (runs record Slice ECO: clock sink
 buffers, useful skew and margins for the route).
 
-SIGNOFF_TABLE
+Sign-off and flat timing on the result, against release 1.0 (whose top sign-off read the
+views of release 1.0):
+
+======================================== ====================== ======================
+Figure                                   release 1.0            ECO, derated views
+======================================== ====================== ======================
+setup at SS                              -35.9 ps, 114 ends     -22.3 ps, 48 ends
+output setup at SS                       -1.0 ps                met
+hold at FF                               -10.7 ps, 86 ends      met
+data slew at SS                          12 pins                1 pin (367.5 ps)
+clocks, routing, DRC, LVS                pass                   pass
+static IR drop, VDD / VSS                1.30%                  0.96% / 1.30%
+flat setup at SS                         -47.26 ps              -47.26 ps
+flat hold at FF                          -21.60 ps              -6.63 ps
+flat hold TNS at FF                      -3,155.2 ps            -26.9 ps
+slice port flat slack, problems          476 of 2,592           86 of 2,592
+======================================== ====================== ======================
+
+The sign-off run ended SIGNOFF FAIL with 26 checks passed. It failed on setup, on the
+slew pin and on the pending rows of release 1.0 under which nothing fails any more
+(output setup and hold at FF), and stayed open on the slice level, whose own run of
+release 1.0 is open. Its worst setup path is the ring input ``ring_in[179]`` into
+``u_ring.g_group[1].station_0[49]``, where two HB4xp67 cells of the global route stage's
+45 ps ring margin take 218 ps at SS. Flat setup at SS is the slice's own path of release
+1.0. Flat hold at FF now misses only inside the slices: the reset register's removal at
+``u_slice_2`` (-6.6 ps), which the slice constraints set false with a written reason while
+flat timing reads the top's constraints alone, and the staging SRAM input ``wd_in[23]``
+(-2.0 ps), the slice's own -1.5 ps of release 1.0. Of the 86 port problems left, the
+largest are the setup of the scan ports in the shift mode (``scan_in`` and ``scan_out``,
+66 to 124 ps worse flat than alone), the hold of ``out_dest`` and ``out_row`` of
+``u_slice_2`` (about 75 ps worse flat), and the setup of ``in_ready`` at ``u_slice_2``
+(103.9 ps worse), none of which was traced.
 
 Open
 ----

@@ -203,6 +203,7 @@ Records
 * Clean build of commit 4956e37: ``2026-12-26-clean-build.rst``
 * Top hold delay cells at the ingress pins: ``2026-12-26-top-hold-cells.rst``
 * Clean build of release 1.0: ``2026-12-26-release-1.0.rst``
+* Top ECO on the routed top of release 1.0: ``2026-12-27-top-eco-routed.rst``
 
 RTL freeze
 ----------
