@@ -205,6 +205,7 @@ Records
 * Clean build of release 1.0: ``2026-12-26-release-1.0.rst``
 * Slice views without the derates on their input checks: ``2026-12-27-slice-view-derates.rst``
 * Slice ECO: clock sink buffers, useful skew and margins for the route: ``2026-12-27-slice-eco-clock.rst``
+* Top ECO on the routed top of release 1.0: ``2026-12-27-top-eco-routed.rst``
 
 RTL freeze
 ----------
