@@ -162,6 +162,10 @@ b8cc53c    top      release 1.0, clean build     global route    -5.7     -9.5  
 b8cc53c    top      release 1.0, clean build     detailed route                                       0     8 passes, 1,033,608 um, peak 25.5 GB
 b8cc53c    top      release 1.0, clean build     final           -35.9    -1,026.9   -10.7                  extracted, flow report
 b8cc53c    top      release 1.0, clean build     sign-off        -35.9    -1,073.0   -10.7            pass  FAIL on stale rows, 22 passed, IR 1.30%
+f18c7e6    slice    ECO clock steps, release DB  ECO             -16.6    -32.7      +7.9             0     5 sink and 14 skew clock buffers
+f18c7e6    slice    ECO clock steps, release DB  sign-off        -16.6    -32.7      +7.9             pass  FAIL on stale rows and record, 24 passed
+bf4b33b    top      ECO on release top, views    ECO             -23.6    -246.9     +2.9             0     1,284 cells, route 1 h 52 min, 28.8 GB
+bf4b33b    top      ECO on release top, views    sign-off        -22.3    -244.9     met              pass  FAIL, 26 passed, flat hold -6.63 ps
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records

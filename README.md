@@ -52,14 +52,34 @@ Open:
   slew on 12 pins at SS
 * flat timing across both levels (-47.3 ps setup at SS, the slice's own path, and
   -21.6 ps hold at FF into the slices) and the slice ports' flat slack (476 problems),
-  with the slices seeing `clk` 8 to 21 ps after the top's mean after routing
+  with the slices seeing `clk` 8 to 21 ps after the top's mean after routing and the top
+  repairing hold into them against views without the derate on their input checks
 
 Release 1.0 carries the top's hold delay at its input ports in HB4xp67 delay cells, which
 took the cells beside the ingress pins from 96% to 68% of the row area and let the top
 route to zero violations in eight passes (runs record Top hold delay cells at the ingress
-pins). The top's ECO (runs record Top ECO: slew buffers and a whole detailed route) has
-not run on a routed top, and `make signoff` does not run it. The RTL changes since the
-freeze are listed in `runs/README.rst`.
+pins). The RTL changes since the freeze are listed in `runs/README.rst`.
+
+Since release 1.0 the flow has three changes, each tried on copies of the release's routed
+databases. No clean build has carried them yet, so the figures below are still those of
+release 1.0.
+
+* The slice views take the slice constraints' 5% derate on their input checks, which
+  `write_timing_model` leaves out. The top had read hold into the slices about 11.5 ps
+  better than flat timing at FF (runs record Slice views without the derates on their
+  input checks).
+* The slice ECO gives slow register clock pins a buffer of their own, clocks later the
+  registers whose inputs miss setup while their outputs have room, and repairs with
+  margins for its route. On the slice of release 1.0 its sign-off run read setup -16.6 ps
+  on 2 endpoints, hold and clock slew met and one pin at 324.1 ps of data slew (runs
+  record Slice ECO: clock sink buffers, useful skew and margins for the route).
+* `make signoff` runs the top's ECO, after a route stage of one pass. On the top of
+  release 1.0 with the derated views, the ECO routed to zero violations, and sign-off read
+  setup -22.3 ps on 48 endpoints at SS (the ring inputs), hold met and one slew pin. Flat
+  hold at FF went from -21.6 to -6.6 ps and the slice port problems from 476 to 86 (runs
+  record Top ECO on the routed top of release 1.0). The ECO's route took 1 h 52 min on
+  10 threads, and the route stage leaves out the passes after its first, about 55 min of
+  release 1.0's 1 h 37 min.
 
 ## Targets and results
 
