@@ -94,3 +94,15 @@ Open
   dealer's path from its pending count through the slot select is 844 ps of logic and
   wire at SS.
 * The ECO was not run on a route of one pass, nor at another thread count.
+
+Ring margin at global route, tried and left out
+-----------------------------------------------
+
+The global route stage was run again from the clock tree database of release 1.0, with
+the derated views and the ring inputs' hold margin at the ports' 15 ps instead of 45 ps,
+at 6 threads instead of 8. The ring inputs took 755 HB4xp67 cells instead of 927, and
+none was held back by setup (264 before). The stage's worst setup moved to the dealer's
+slot registers of slot 2, -63.3 ps against +2.3 ps on release 1.0 (TNS -498.0 ps against
+-9.5 ps), on paths that the ring cells do not touch. That swing was not traced, the ring
+endpoints' own setup was not read, and no route or ECO followed, so the margin stays at
+45 ps.
