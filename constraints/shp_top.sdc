@@ -98,18 +98,20 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n and apb_presetn are asynchronous and reach only the RESETN and SETN pins of
-# their two-stage synchronizers and of the egress gate flop, which release on their
-# own clock. Each arrival is bounded by one core period (943 ps, the longest
+# their two-stage synchronizers and of the egress gate flop. apb_presetn has two
+# synchronizers, one on apb_pclk and one on clk for the core side of the register
+# handshake. Each arrival is bounded by one core period (943 ps, the longest
 # set_max_delay allowed). The column stages take SETN from the core synchronizer's
 # output on clk, so those pins are timed for recovery and removal with no exception.
 set core_reset_pins [get_pins {u_reset.u_core_sync.u_stage_0/RESETN u_reset.u_core_sync.u_stage_1/SETN
   u_reset.u_egress_sync/SETN}]
-set apb_reset_pins [get_pins {u_reset.u_apb_sync.u_stage_0/RESETN u_reset.u_apb_sync.u_stage_1/SETN}]
+set apb_reset_pins [get_pins {u_reset.u_apb_sync.u_stage_0/RESETN u_reset.u_apb_sync.u_stage_1/SETN
+  u_reset.u_handshake_sync.u_stage_0/RESETN u_reset.u_handshake_sync.u_stage_1/SETN}]
 
 # core reset into its synchronizer, asynchronous, no removal check
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_pins
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_pins
-# APB reset into its synchronizer, asynchronous, no removal check
+# APB reset into its synchronizers, asynchronous, no removal check
 set_max_delay 943 -ignore_clock_latency -from [get_ports apb_presetn] -to $apb_reset_pins
 set_false_path -hold -from [get_ports apb_presetn] -to $apb_reset_pins
 

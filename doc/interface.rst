@@ -173,7 +173,8 @@ Resets
 Both resets are asserted asynchronously and released synchronously to their own clock.
 Each must be held low for at least four cycles of its own clock, with that clock running.
 This covers the two-stage synchronizer and the reset pipeline to the slices, whose
-registers all reset on one edge.
+registers all reset on one edge. ``clk`` must also run during an APB reset, because the
+core side of the register handshake takes that reset through a synchronizer on ``clk``.
 
 When ``rst_n`` is asserted, ``s0_axis_tready``, ``s1_axis_tready``, ``m0_axis_tvalid``
 and ``m1_axis_tvalid`` go low at once, in the same cycle. Every row and close in the
@@ -190,10 +191,10 @@ A reset of one domain alone has these outcomes for an APB access:
 * An access started while the core domain is in reset waits with ``apb_pready`` low until
   the core domain leaves reset. It is then performed on the reset state and completes as
   usual.
-* An access in progress when ``rst_n`` is asserted either completes with the result it had
-  before the reset, when the acknowledge had already left the core domain, or waits and is
-  performed again on the reset state after the reset. Which of the two happens is free.
-  A write to ``CTRL``, ``SEED`` or ``DEST_COUNT`` may therefore be lost in the reset.
+* An access in progress when ``rst_n`` is asserted is performed once. When the core domain
+  had performed it before the reset, it completes with that result, and a write to
+  ``CTRL``, ``SEED`` or ``DEST_COUNT`` is then lost in the reset. Otherwise it waits and is
+  performed on the reset state after the reset. Which of the two happens is free.
 * An access in progress when ``apb_presetn`` is asserted does not complete. A write may or
   may not take effect. The next access after the APB reset is performed normally.
 

@@ -341,6 +341,16 @@ domain therefore leaves no second copy of the configuration behind. The request 
 held with its address and data until acknowledged, so an access made while the core
 domain is in reset simply waits and is performed after it.
 
+Both halves of the handshake take the APB reset, the core's half through a synchronizer
+on ``clk`` and one more register, and the core reset leaves them alone. A core reset
+therefore never drops an acknowledge on its way to the APB block, and never lets the core
+take a request that it has already served as a new one, which would perform the access
+twice and rewrite the response while the APB block reads it. While the core domain is in
+reset the acknowledge can only fall and no access is performed. The register file takes
+the core reset from the last register of the reset pipeline, not from the synchronizer,
+so that its registers and its access gate change on the same edge, and an access is
+performed either wholly before the reset or on the reset state after it.
+
 Clocking, resets and scan
 -------------------------
 

@@ -4,6 +4,7 @@ module shp_core_regs #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         handshake_rst_n,
 
   input  logic                         request,
   input  logic [9:0]                   request_word,
@@ -35,21 +36,26 @@ module shp_core_regs #(
   localparam int Words    = 8 + NUM_SLICES;
 
   // access handshake
+  // The handshake takes the APB reset alone. A core reset neither drops an
+  // acknowledge that is on its way to the APB side nor lets a request that was
+  // already served be taken again. While the core is in reset the acknowledge can
+  // only fall, and a new request waits for the release.
   logic request_seen;
   logic access;
 
   shp_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (request),
     .q     (request_seen)
   );
 
-  assign access = request_seen && !acknowledge;
+  assign access = request_seen && !acknowledge && rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) acknowledge <= 1'b0;
-    else        acknowledge <= request_seen;
+    if (!handshake_rst_n) acknowledge <= 1'b0;
+    else if (!rst_n)      acknowledge <= acknowledge && request_seen;
+    else                  acknowledge <= request_seen;
   end
 
   // configuration registers

@@ -10,7 +10,9 @@ module shp_reset #(
   output logic                   egress_gate_n,
   output logic                   core_rst_n,
   output logic [NUM_COLUMNS-1:0] column_rst_n,
-  output logic                   apb_rst_n
+  output logic                   regs_rst_n,
+  output logic                   apb_rst_n,
+  output logic                   handshake_rst_n
 );
 
   // synchronizers
@@ -25,6 +27,22 @@ module shp_reset #(
     .rst_n      (apb_presetn),
     .rst_sync_n (apb_rst_n)
   );
+
+  // APB reset in the core domain, for the core side of the register handshake
+  logic handshake_sync_n;
+
+  shp_reset_sync u_handshake_sync (
+    .clk        (clk),
+    .rst_n      (apb_presetn),
+    .rst_sync_n (handshake_sync_n)
+  );
+
+  // A register after the synchronizer makes the handshake reset change only on clk
+  // edges, so that the request synchronizer, the acknowledge and the access switch
+  // together.
+  always_ff @(posedge clk) begin
+    handshake_rst_n <= handshake_sync_n;
+  end
 
   // egress gate
   // A copy of the gate for the east edge, where tvalid leaves, so that the port
@@ -68,5 +86,10 @@ module shp_reset #(
 
   // asserts at once through the synchronizer
   assign core_rst_n = top_stage_n[1] && core_gate_n;
+
+  // The register file takes the pipeline's register output alone, so that its
+  // registers and its access switch on one edge, and an access is performed either
+  // wholly before a core reset or after it. It leaves reset with core_rst_n.
+  assign regs_rst_n = top_stage_n[1];
 
 endmodule

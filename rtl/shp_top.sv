@@ -56,20 +56,24 @@ module shp_top #(
   logic               egress_gate_n;
   logic               core_rst_n;
   logic [Columns-1:0] column_rst_n;
+  logic               regs_rst_n;
   logic               apb_rst_n;
+  logic               handshake_rst_n;
 
   shp_reset #(
     .NUM_COLUMNS (Columns)
   ) u_reset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .apb_pclk      (apb_pclk),
-    .apb_presetn   (apb_presetn),
-    .core_gate_n   (core_gate_n),
-    .egress_gate_n (egress_gate_n),
-    .core_rst_n    (core_rst_n),
-    .column_rst_n  (column_rst_n),
-    .apb_rst_n     (apb_rst_n)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .apb_pclk        (apb_pclk),
+    .apb_presetn     (apb_presetn),
+    .core_gate_n     (core_gate_n),
+    .egress_gate_n   (egress_gate_n),
+    .core_rst_n      (core_rst_n),
+    .column_rst_n    (column_rst_n),
+    .regs_rst_n      (regs_rst_n),
+    .apb_rst_n       (apb_rst_n),
+    .handshake_rst_n (handshake_rst_n)
   );
 
   // configuration and status
@@ -151,7 +155,8 @@ module shp_top #(
     .NUM_COLUMNS (Columns)
   ) u_core_regs (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (regs_rst_n),
+    .handshake_rst_n   (handshake_rst_n),
     .request           (request),
     .request_word      (request_word),
     .request_write     (request_write),

@@ -51,12 +51,12 @@ reason = "four-phase handshake levels between apb_pclk and clk, each taken by a 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_word", "u_apb.request_write", "u_apb.request_strb", "u_apb.request_wdata"]
-reason = "request fields are held while the request is up and are read only in the access that the synchronized request starts"
+reason = "request fields are held while the request is up and are read only in the access that the synchronized request starts; a new request starts only once the acknowledge of the last has fallen, and the APB reset clears the core's request synchronizer as it clears the request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.response_rdata", "u_core_regs.response_error"]
-reason = "the response is held with the acknowledge and taken into prdata and pslverr only when the synchronized acknowledge finishes the transfer"
+reason = "the response is written only in an access, which needs the acknowledge low, is held with the acknowledge, and is taken into prdata and pslverr only when the synchronized acknowledge finishes the transfer; a core reset leaves the acknowledge and the response as they are, and only the APB reset, which also stops the transfer, clears the acknowledge"
 
 # resets are asserted asynchronously and released through each domain's synchronizer
 [[crossing]]
@@ -68,8 +68,9 @@ reason = "core reset, released in clk by its synchronizers"
 [[crossing]]
 scheme = "reset"
 from = ["apb_presetn"]
-to = ["u_reset.u_apb_sync.u_stage_0", "u_reset.u_apb_sync.u_stage_1"]
-reason = "APB reset, released in apb_pclk by its synchronizer"
+to = ["u_reset.u_apb_sync.u_stage_0", "u_reset.u_apb_sync.u_stage_1",
+      "u_reset.u_handshake_sync.u_stage_0", "u_reset.u_handshake_sync.u_stage_1"]
+reason = "APB reset, released in apb_pclk by one synchronizer and, for the core side of the register handshake, in clk by another"
 
 # Port 1 of the egress carries the lanes of slices 4 to 7, and with six slices its lanes 2
 # and 3 have no slice behind them, so their data, keep and user bits are tied low.
