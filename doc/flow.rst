@@ -197,7 +197,10 @@ set). The top's SDC counts its port budgets from the register nearest the mean c
 arrival, which the top's sign-off takes over the top's own registers. The flat session
 therefore reads the SDC with the clock stopped at the slices' ``clk`` pins, and fails
 when the reference register lies more than 5 ps from that mean (runs record The
-project's own checks on the clean rebuild). ``port-slack`` fails when a port's flat slack
+project's own checks on the clean rebuild). The top's SDC cannot name the slices' inner
+pins, so the flat session adds the slice constraints' exception on the reset register's
+preset, which has no removal check, and the 10% derate of the slices' SRAMs.
+``port-slack`` fails when a port's flat slack
 is more than 20 ps below its slack alone. ``make flat-standin`` builds stand-in inputs
 from the placed databases for trying these scripts without sign-off runs.
 

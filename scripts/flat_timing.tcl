@@ -247,8 +247,18 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 if {$level eq "top"} {
-  # The top's SDC sees each slice as its Liberty view, so the slices' SRAMs get the
-  # 10% of the slice's own SDC here.
+  # The top's SDC sees each slice as its Liberty view, so the slice constraints' own
+  # exception and derates are applied here. The slice's reset register has no removal
+  # check on its preset, because an early release meets an edge at which D still takes
+  # the low rst_n (slice constraints, reset register).
+  foreach instance $instances {
+    set preset [get_pins -quiet $instance/u_reset_stage/u_flop/SETN]
+    if {![llength $preset]} {
+      fail "$instance has no reset register preset pin u_reset_stage/u_flop/SETN"
+    }
+    set_false_path -hold -to $preset
+  }
+  # The slices' SRAMs get the 10% of the slice's own SDC.
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 }
