@@ -245,9 +245,11 @@ Chains  Path                                         Flops, release
 ======= ============================================ ================
 
 Each chain enters at ``scan_in`` *c* on the west edge and leaves at ``scan_out`` *c* on
-the east edge. A full load takes 3,168 shift cycles, 31.7 us at 100 MHz. The shift
-simulation passes through all 16 chains of the release build (``make top-scan-shift``),
-and through the slice's four chains (``make slice-scan-shift``).
+the east edge. A slice's four chains hold three of 1,055 flops and one of 1,056, 4,221 in
+all, and the top's own chains hold 9,105 flops. A full load takes 3,168 shift cycles,
+31.7 us at 100 MHz. The shift simulation passes through all 16 chains of the release
+build (``make top-scan-shift``), and through the slice's four chains
+(``make slice-scan-shift``).
 
 Slice port budgets
 ------------------

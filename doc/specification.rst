@@ -370,25 +370,27 @@ gate from the synchronizer at the west edge would spend most of the 445 ps of th
 outputs on the wire.
 
 Every other flip-flop is a scan flop with a synchronous reset or none. Each slice has four
-chains of 983 or 984 flops, stitched after its clock tree is built, so that neighbours on
-a chain share a clock leaf. The leaves are taken in order of their angle seen from the
-scan pins, and each chain runs out through the west half of its leaves and back through
-the east half. SI takes QN of the flop before it, so the shift data is inverted at every
-stage, and each chain reaches its ``scan_out`` pin through a buffer. The top joins the
-chains of each row of slices in series and adds its own chains, 16 in all, with the
-``apb_pclk`` flops on chains of their own. Clock gates are ``ICGx1`` cells behind
-``shp_clock_gate``, with the test enable on ``scan_en``. The top's tree puts the delay
-that all registers behind a gate share in front of the gate, so that a gate sees ``clk``
-only its own subtree ahead of its registers.
+chains, stitched after its clock tree is built, so that neighbours on a chain share a
+clock leaf. The leaves are taken in order of their angle seen from the scan pins, and each
+chain runs out through the west half of its leaves and back through the east half. SI
+takes QN of the flop before it, so the shift data is inverted at every stage, and each
+chain reaches its ``scan_out`` pin through a buffer. The top joins the chains of each row
+of slices in series and adds its own chains, 16 in all, with the ``apb_pclk`` flops on
+chains of their own. Clock gates are ``ICGx1`` cells behind ``shp_clock_gate``, with the
+test enable on ``scan_en``. The top's tree puts the delay that all registers behind a gate
+share in front of the gate, so that a gate sees ``clk`` only its own subtree ahead of its
+registers.
 
-============ ====================================== ==========================================
-Chains       Path                                   Flops
-============ ====================================== ==========================================
-0 to 3       chain *n* of slices 0, 1 and 2         2,709 or 2,712
-4 to 7       chain *n* - 4 of slices 3, 4 and 5     2,709 or 2,712
-8 to 14      the top's ``clk`` flops                1,273 or 1,274
-15           the top's ``apb_pclk`` flops           84
-============ ====================================== ==========================================
+============ ======================================
+Chains       Path
+============ ======================================
+0 to 3       chain *n* of slices 0, 1 and 2
+4 to 7       chain *n* - 4 of slices 3, 4 and 5
+8 to 14      the top's ``clk`` flops
+15           the top's ``apb_pclk`` flops
+============ ======================================
+
+The chains' lengths in release 1.0 are given in the integration notes, section Scan.
 
 The top's own chains are stitched by location on the placed top. The ``clk`` flops are
 taken in a serpentine over columns of 4.32 um from the west edge to the east edge and
