@@ -10,7 +10,8 @@ port sets the seed, the destination count and the enables, and reads the counter
 design and may be 7 or 8.
 
 All ports but the APB port are synchronous to ``clk``. The APB port is synchronous to
-``apb_pclk``, which is asynchronous to ``clk``.
+``apb_pclk``, which is asynchronous to ``clk``. The two clocks may have any ratio, each at
+its rated frequency or slower, and ``apb_pclk`` may stop between accesses.
 
 Top ports
 ---------
@@ -26,7 +27,8 @@ Port                               Width Dir    Description
 ``s{0,1}_axis_tvalid``             1     in
 ``s{0,1}_axis_tready``             1     out    register output, forced low in reset
 ``m0_axis_tdata``, ``m1_axis_*``   512   out    four lanes, lane *i* in bits 128 *i* +127:128 *i*
-``m{0,1}_axis_tkeep``              64    out    bits 16 *i* +15:16 *i* all 1 when lane *i* holds a row
+``m{0,1}_axis_tkeep``              64    out    bits 16 *i* +15:16 *i* all 1 when lane *i*
+                                                holds a row, else all 0
 ``m{0,1}_axis_tuser``              40    out    lane *i* in bits 10 *i* +9:10 *i*
 ``m{0,1}_axis_tvalid``             1     out    forced low in reset
 ``m{0,1}_axis_tready``             1     in
@@ -81,26 +83,28 @@ carry ``tlast``). Bits of ``tkeep`` other than 16 *i* are ignored.
 
 Counting every kept row accepted since the core reset in that order, the *k*-th row goes to
 slice *k* mod ``NUM_SLICES``. The dealing position is not reset at the end of a stream. The
-partitioner never gives a slice two rows in one cycle, so with fewer than eight slices it
-takes at most ``NUM_SLICES`` rows in a cycle and holds a beat that does not fit with
-``tready`` low.
+partitioner never gives a slice two rows in one cycle. With fewer than eight slices it
+deals at most ``NUM_SLICES`` rows in a cycle, and a holding register of four rows keeps
+the rest of a partly dealt beat, so two full beats may still be accepted in one cycle.
 
 ``tready`` of port *p* is low while the core domain is in reset, while ``CTRL.ENABLE`` or
 ``CTRL.PORTp_EN`` is 0, after the port's ``tlast`` beat until the stream ends, and while
 the slices cannot take rows. A beat offered while ``tready`` is low waits. ``tready`` is a
 register output and may be high in a cycle without ``tvalid``.
 
-A stream is open from its first accepted beat. Port *p* is done when it has delivered its
-``tlast`` beat or when it is disabled (``CTRL.ENABLE`` or ``CTRL.PORTp_EN`` is 0). The
-stream ends in the first cycle in which it is open and both ports are done. Clearing
-``CTRL.ENABLE`` therefore ends an open stream. At the end of a stream every slice receives
-a close, which closes its open batch after every row that was dealt to it before. A slice
-without an open batch ignores the close.
+A stream is open from its first accepted beat. Port *p* is done while it is disabled
+(``CTRL.ENABLE`` or ``CTRL.PORTp_EN`` is 0), or once it has delivered its ``tlast`` beat,
+so a port enabled again in an open stream takes part in it. The stream ends in the first
+cycle in which it is open and both ports are done. Clearing ``CTRL.ENABLE`` therefore ends
+an open stream. At the end of a stream every slice receives a close, which closes its open
+batch after every row that was dealt to it before. A slice without an open batch ignores
+the close.
 
 The pipeline from an ingress port to a slice has three register stages: the port register,
-the dealer register and the link station in the spine. A row accepted at clock edge *k* is
-in its slice's input register after edge *k* + 3, one cycle inside the limit of four. The
-close of a stream follows one cycle behind the last row dealt in that stream.
+the dealer register and the link station in the spine. While the slices take rows, a row
+accepted at clock edge *k* is in its slice's input register after edge *k* + 3, or *k* + 4
+when it waits in the holding register, within the limit of four. The close of a stream
+follows one cycle behind the last row dealt in that stream.
 
 Egress
 ------
@@ -109,7 +113,8 @@ Lane *i* of ``m0`` carries slice *i*, and lane *i* of ``m1`` carries slice 4 + *
 without a slice (``NUM_SLICES`` below 8) never hold a row. Each lane carries its slice's
 rows in the slice's order. The lanes of one beat are otherwise unrelated. A beat carries a
 row on every lane that has one ready when the beat is formed, and the tdata and TUSER bits
-of a lane without a row are undefined. There is no ``tlast`` on the egress ports.
+of a lane without a row are undefined. ``tvalid`` is high only for a beat that carries at
+least one row. There is no ``tlast`` on the egress ports.
 
 ``tvalid``, ``tdata``, ``tkeep`` and ``tuser`` hold while ``tvalid`` is high and
 ``tready`` is low, every bit of them, those of lanes without a row included. A row leaves
@@ -119,8 +124,11 @@ and is on the port two cycles after it left the slice.
 With continuous input, ``tready`` high and any destination count, every slice closes a
 full batch every 291 cycles. The partitioner then carries ``NUM_SLICES`` x 256 / 291 rows
 per cycle, which is 5.28 for six slices and 7.04 for eight. The limit of 296 cycles a
-batch gives at least 5.19 and 6.92 rows per cycle. With ``tready`` low on one cycle in ten
-the rate is the same, because a slice drains a batch in 256 of its 291 cycles.
+batch gives at least 5.19 and 6.92 rows per cycle. The spacing of 291 cycles and the limit
+of 296 cycles a batch hold with ``tready`` high. With ``tready`` of each egress port low on
+one cycle in ten, a batch may close more than 296 cycles after the one before, and the
+fill spacing of at least 291 cycles does not win that back. The rate then stays above 5.19
+and 6.92 rows per cycle.
 
 Ring link
 ---------
@@ -148,20 +156,22 @@ Offset  Name           Access Reset     Fields
 0x014   ``IN_ROWS1``   RO     0         kept rows accepted on ``s1``
 0x018   ``OUT_ROWS0``  RO     0         rows sent on ``m0``
 0x01C   ``OUT_ROWS1``  RO     0         rows sent on ``m1``
-0x020   ``BATCHES0``   RO     0         batches sent by slice 0, then one word a slice
+0x020   ``BATCHES0``   RO     0         batches whose last row has left slice 0, then one
+                                        word a slice
 ======= ============== ====== ========= ===================================================
 
 ``BATCHES`` *i* lies at 0x020 + 4 *i* for *i* below ``NUM_SLICES``. The counters are 32
-bits wide and wrap. ``STATUS.IDLE`` is 1 when no stream is open, no row or close is held
-anywhere in the partitioner, and no slice holds an open batch or a batch still to send. It
-is 1 after either reset.
+bits wide and wrap. ``OUT_ROWS`` counts rows on the port, and ``BATCHES`` counts a batch
+when its last row leaves the slice, up to four rows ahead of the port. ``STATUS.IDLE`` is
+1 when no stream is open, no row or close is held anywhere in the partitioner, and no slice
+holds an open batch or a batch still to send. It is 1 after a core reset.
 
 An access completes with ``apb_pslverr`` high, and changes nothing, when:
 
 * its address is not in the table (a read returns 0)
 * it writes a read-only register
 * it writes ``SEED`` or ``DEST_COUNT`` while ``CTRL.ENABLE`` is 1 or ``STATUS.IDLE`` is 0
-* it writes ``DEST_COUNT`` with a value, after the byte strobes, outside 2 to 256
+* it writes ``DEST_COUNT`` with a 32-bit value, after the byte strobes, outside 2 to 256
 
 A write to ``CTRL`` is taken at any time. To change the seed or the destination count,
 software clears ``CTRL.ENABLE``, which ends the stream, waits for ``STATUS.IDLE``, and then
@@ -245,7 +255,8 @@ output next to its pin, and every input is captured in a register next to its pi
 Port                Width Dir Description
 =================== ===== === ==============================================================
 ``clk``             1     in  core clock
-``rst_n``           1     in  synchronous reset, active low, from the top's reset pipeline
+``rst_n``           1     in  reset, active low, asserted asynchronously and released
+                              synchronously, from the top's reset pipeline
 ``in_valid``        1     in  a row or a close is offered
 ``in_ready``        1     out register output
 ``in_close``        1     in  the transfer closes the open batch and carries no row
@@ -272,6 +283,11 @@ is high. ``cfg_enable`` never changes what the slice does with transfers.
 
 With rows offered in every cycle and ``out_ready`` high, a slice takes 256 rows in 256
 cycles and then holds ``in_ready`` low until 291 cycles after the batch's first row, so
-that full batches close every 291 cycles. For a one-row batch, the first cycle with
-``out_valid`` high comes 83 cycles after the edge at which the close enters the slice's
-input register.
+that full batches close every 291 cycles. For a one-row batch whose row is in the slice's
+input register *d* cycles before the close, the first cycle with ``out_valid`` high comes
+max(84 - *d*, 75) cycles after the edge at which the close enters the input register. That
+is 83 cycles when the close follows the row at once (*d* = 1), one fewer for each further
+cycle, and 75 from *d* = 9 on, as the count tail of at most 10 cycles implies. At the top
+ports, such a batch is on the egress port 90 edges after the edge that accepts the
+stream's ``tlast`` when its row comes with the ``tlast``, and 82 edges after it when its
+row was accepted 8 or more cycles before.

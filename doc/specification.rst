@@ -221,8 +221,9 @@ search, and runs of one row need a search in every cycle. A search is made only 
 runs in the queue, in the request register and in the offset read stage number fewer than
 four, so every end offset that is read has a place. The search ends in the first cycle in
 which it runs and finds no destination left. The drain therefore reads one output row a
-cycle whatever the destinations. A one-row batch leaves the slice 83 cycles after its close
-(interface specification, section Slice interface).
+cycle whatever the destinations. A one-row batch whose close follows its row at once
+leaves the slice 83 cycles after its close, and one whose row came earlier leaves up to 8
+cycles sooner (interface specification, section Slice interface).
 
 The output queue holds two rows in front of the lane register. An output read is made
 only while the rows in the queue and the read in flight number fewer than two. This is
@@ -239,9 +240,9 @@ its last. The scatter starts at the earliest with the scan's read of word 56, in
 offset read in cycle *s* + 10, and its output write and offset write-back in cycle
 *s* + 11. The scatter's first offset read thus follows the scan's last offset write by
 one cycle, and a batch starts at least three cycles after its scan's last map write,
-exactly three when a one-row batch is scattered at once. Such a batch, whose close is in
-the input register in cycle *c*, is scanned from *c* + 9, scattered from *c* + 66 and
-drained from *c* + 78.
+exactly three when a one-row batch is scattered at once. Such a batch, whose close
+follows its row at once and is in the input register in cycle *c*, is scanned from
+*c* + 9, scattered from *c* + 66 and drained from *c* + 78.
 
 At the batch period, drain *N* starts in cycle 589 of batch *N*, and its search ends at
 most 256 cycles later, because the last destination is searched at least three cycles
@@ -302,11 +303,13 @@ Unit                 Job
 
 A row accepted at edge *k* is in the port register after edge *k*, in the dealer register
 after *k* + 1, in the link station after *k* + 2 and in the slice's input register after
-*k* + 3. The limit is four cycles, so one stage is kept in reserve. The egress path is the
-slice's lane register, the lane station and the egress row register. A station's skid
-register takes the row that arrives in the cycle after its registered ready falls, so the
-ready falls only when both registers are full, and a station passes a row in every cycle
-while the stage after it takes one. A slice's ``out_ready`` is its lane station's ready.
+*k* + 3. Below eight slices, a row that waits in the dealer's holding register (below) is
+there after *k* + 1 and reaches each later stage one edge later, the slice's input
+register after *k* + 4, which is the limit of four cycles. The egress path is the slice's
+lane register, the lane station and the egress row register. A station's skid register
+takes the row that arrives in the cycle after its registered ready falls, so the ready
+falls only when both registers are full, and a station passes a row in every cycle while
+the stage after it takes one. A slice's ``out_ready`` is its lane station's ready.
 
 No input port reaches a clock gate's enable in the cycle it arrives, because the gates
 sit high in the top's clock tree and see ``clk`` about 220 ps before the mean arrival
@@ -328,7 +331,7 @@ carries the row of every lane that had one when it was formed, and while it is h
 takes one more row into its other register, because the lane station sees the registered
 ready a cycle late.
 
-The dealer deals at most one row to each slice in a cycle, so at six slices it takes at
+The dealer deals at most one row to each slice in a cycle, so at six slices it deals at
 most six of the eight rows that two full beats offer. Below eight slices a holding register
 of four rows takes over the oldest partly dealt beat and frees its port register. Without
 it the rows left over from a pair of beats would block a port register, and the ports'

@@ -93,7 +93,7 @@ clone of commit b8cc53c, and "record of commit 7963dc0" the same on that commit.
 | Batch period of every slice | at most 296 cycles | 291 | `make bench-slice`, commits 7582f13, 2ff065b and 41e079c, and the slice's sign-off run of release 1.0 |
 | Rows per cycle, sustained workload | 5.19 at six slices (6.9 at eight) | 5.278 | `make bench-top`, commits 7582f13, 2ff065b, 74f3e5c, 41e079c and b147295, and the top's sign-off run of release 1.0 |
 | Rows per cycle at 7 and 8 slices | 6.05 and 6.92 | 6.126 and 7.038 | `make bench-slices-7-8`, commits 74f3e5c, 41e079c and b147295 |
-| Ingress to slice input register | at most 4 cycles | 3 | `make bench-top`, commits 7582f13 and 2ff065b |
+| Ingress to slice input register | at most 4 cycles | 3 for a one-row stream, 4 for the rows of a sustained stream at six slices that wait in the dealer's holding register | `make bench-top`, commits 7582f13 and 2ff065b, for the one-row stream |
 | Ring link | exactly 2 cycles | 2 | `make bench-top` and `make bench-slices-7-8`, commits 7582f13, 2ff065b and b147295 |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commits 93afb0f and 41e079c |
 | Slice placed setup slack | no worse than -47 ps | -23.7 ps (TNS -53.2 ps) | `make slice-place`, commit 3feddc5 |
