@@ -93,7 +93,7 @@ clone of commit b8cc53c, and "record of commit 7963dc0" the same on that commit.
 | Batch period of every slice | at most 296 cycles | 291 | `make bench-slice`, commits 7582f13, 2ff065b and 41e079c, and the slice's sign-off run of release 1.0 |
 | Rows per cycle, sustained workload | 5.19 at six slices (6.9 at eight) | 5.278 | `make bench-top`, commits 7582f13, 2ff065b, 74f3e5c, 41e079c and b147295, and the top's sign-off run of release 1.0 |
 | Rows per cycle at 7 and 8 slices | 6.05 and 6.92 | 6.126 and 7.038 | `make bench-slices-7-8`, commits 74f3e5c, 41e079c and b147295 |
-| Ingress to slice input register | at most 4 cycles | 3 | `make bench-top`, commits 7582f13 and 2ff065b |
+| Ingress to slice input register | at most 4 cycles | 3 for a one-row stream, 4 for the rows of a sustained stream at six slices that wait in the dealer's holding register | `make bench-top`, commits 7582f13 and 2ff065b, for the one-row stream |
 | Ring link | exactly 2 cycles | 2 | `make bench-top` and `make bench-slices-7-8`, commits 7582f13, 2ff065b and b147295 |
 | Four-state reset | no control output unknown after reset | none in 64 cycles | `make reset-x`, commits 93afb0f and 41e079c |
 | Slice placed setup slack | no worse than -47 ps | -23.7 ps (TNS -53.2 ps) | `make slice-place`, commit 3feddc5 |
@@ -104,8 +104,8 @@ clone of commit b8cc53c, and "record of commit 7963dc0" the same on that commit.
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
 | SLVT share | at most 35% | 18.1% of the placed slice, 9.3% of the placed top | `make vt-check` of release 1.0 |
-| Slice scan chains | four, stitched by location | three of 1,055 flops and one of 1,056, shift simulation passes | `make slice-scan-shift` of release 1.0 |
-| Top scan chains | 16, chains 0 to 7 through the rows of slices | 9,105 flops of the top and 6 x 4,221 of the slices, shift simulation passes | `make top-scan-shift` of release 1.0 |
+| Slice scan chains | four, stitched by location | shift simulation passes, chain lengths in `doc/integration.rst` | `make slice-scan-shift` of release 1.0 |
+| Top scan chains | 16, chains 0 to 7 through the rows of slices | shift simulation passes, chain lengths in `doc/integration.rst` | `make top-scan-shift` of release 1.0 |
 | Slice setup and hold, sign-off | not negative | -47.3 ps setup at SS (14 endpoints), -1.5 ps hold at FF (1 endpoint), recovery of `rst_n` met | slice sign-off run of release 1.0 (-45.3 ps setup, +8.8 ps hold and -30.2 ps recovery in the clean build of commit 4956e37) |
 | Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 62.3 ps slew at TT on 7 pins, 31.3 ps skew at SS | slice sign-off run of release 1.0 (249.8 ps and 55.7 ps in the clean build of commit 4956e37) |
 | Slice static IR drop | at most 1.0% | 0.76% at 72.1 mW | slice sign-off run of release 1.0 |
