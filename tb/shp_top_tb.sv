@@ -633,6 +633,11 @@ module shp_top_tb #(
   always @(posedge apb_pclk)
     if (!apb_presetn && apb_pready) fail("apb_pready high while apb_presetn is low");
 
+  // last rising edge of clk, for the clock phase at an APB edge
+  realtime clk_rise_time;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
   real measured_rate;
   int  measured_batch_cycles;
 
@@ -1650,6 +1655,116 @@ module shp_top_tb #(
       full_batch_check();
     endtask
 
+    // Waits for the apb_pclk edge at which clk is in the given quarter of its cycle, then
+    // for the skew at which the master drives. The two clocks share no period, so the phase
+    // of clk moves by 10 ns modulo its period from one apb_pclk edge to the next. The first
+    // two edges are skipped so that the handshake of the access before has settled.
+    task automatic wait_clk_quarter(input int quarter);
+      real phase;
+      repeat (2) @(posedge apb_pclk);
+      for (int tries = 0; tries < 40; tries++) begin
+        phase = ($realtime - clk_rise_time) / period_ns;
+        if (int'($floor(phase * 4.0)) == quarter) begin
+          #(APB_SKEW);
+          return;
+        end
+        @(posedge apb_pclk);
+      end
+      fail($sformatf("bench: clk never reached quarter %0d of its cycle at an apb_pclk edge", quarter));
+    endtask
+
+    // A write of SEED or DEST_COUNT is refused while CTRL.ENABLE is 1. With rst_n during
+    // the access, pslverr must match what was done: the refusal leaves the reset value,
+    // and a write performed again on the reset state is taken.
+    task automatic test_reset_refused();
+      logic [31:0] data, value, reset_value;
+      logic [11:0] addr;
+      string name;
+      bit err, done;
+      realtime release_time, done_time;
+      real offset [0:3];
+      int span, settle, step, quarter, rounds, refused;
+      offset = '{0.1, 0.35, 0.6, 0.85};
+      step = 1;
+      void'($value$plusargs("step=%d", step));
+      access_span(span, settle);
+      reg_write(REG_CTRL, CTRL_ALL);
+
+      // refused without a reset
+      reg_write_strb(REG_SEED, model_seed ^ (stim_rand() | 32'h1), 4'hF, 1'b1);
+      do value = stim_range(2, 255); while (value == model_dest_count);
+      reg_write_strb(REG_DEST_COUNT, value, 4'hF, 1'b1);
+      reg_expect(REG_SEED, model_seed);
+      reg_expect(REG_DEST_COUNT, model_dest_count);
+      reg_expect(REG_CTRL, {29'b0, CTRL_ALL});
+
+      // rst_n in each cycle of the access, at four offsets and four clk phases
+      rounds = 0;
+      refused = 0;
+      for (int d = 0; d <= settle + 2; d += step) begin
+        for (int k = 0; k < 4; k++) begin
+          quarter = (k + d) % 4;
+          if ((k / 2 + d) % 2 == 0) begin
+            addr = REG_SEED;
+            name = "SEED";
+            value = stim_rand() | 32'h1;
+            reset_value = 32'h0;
+          end else begin
+            addr = REG_DEST_COUNT;
+            name = "DEST_COUNT";
+            value = stim_range(2, 255);
+            reset_value = 32'd256;
+          end
+          wait_clk_quarter(quarter);
+          fork
+            begin
+              apb_access(1'b1, addr, value, 4'hF, 1'b1, data, err, done);
+              done_time = apb_done_time;
+            end
+            begin
+              wait (apb_psel === 1'b1);
+              repeat (d) @(posedge clk);
+              #(period_ns * offset[k]);
+              rst_n = 1'b0;
+              core_reset_model();
+              ingress_flush = 1'b1;
+              // four rising edges of clk exactly, the shortest reset allowed
+              #(period_ns * 4.0);
+              rst_n = 1'b1;
+              release_time = $realtime;
+            end
+          join
+          rounds++;
+
+          if (!done)
+            fail($sformatf("rst_n %0d cycles into a write of %s: the access did not complete", d, name));
+          reg_read(addr, data);
+          if (err) begin
+            refused++;
+            if (data !== reset_value)
+              fail($sformatf("rst_n at %0d+%0.2f cycles, quarter %0d, into a refused write of 0x%08h to %s: %s",
+                             d, offset[k], quarter, value, name,
+                             $sformatf("pslverr 1, but %s reads 0x%08h, not its reset value", name, data)));
+          end else begin
+            if (data !== value)
+              fail($sformatf("rst_n at %0d+%0.2f cycles, quarter %0d, into a refused write of 0x%08h to %s: %s",
+                             d, offset[k], quarter, value, name,
+                             $sformatf("pslverr 0, but %s reads 0x%08h, not the value written", name, data)));
+            if (done_time < release_time)
+              fail($sformatf("rst_n %0d cycles into a write of %s: performed again, but completed while rst_n was low",
+                             d, name));
+          end
+          reg_expect(REG_CTRL, 32'h0);
+          if (addr == REG_SEED) model_seed = data;
+          else model_dest_count = data[8:0];
+          reg_write(REG_CTRL, CTRL_ALL);
+        end
+      end
+      note($sformatf("%0d refused writes under rst_n, %0d kept their pslverr, %0d were performed again",
+                     rounds, refused, rounds - refused));
+      full_batch_check();
+    endtask
+
     task automatic test_registers();
       logic [31:0] data;
       bit err, done;
@@ -1965,6 +2080,7 @@ module shp_top_tb #(
     else if (test_name == "reset_min") sequencer.test_reset_min();
     else if (test_name == "reset_apb_core") sequencer.test_reset_apb_core();
     else if (test_name == "reset_apb_pclk") sequencer.test_reset_apb_pclk();
+    else if (test_name == "reset_refused") sequencer.test_reset_refused();
     else if (test_name == "registers") sequencer.test_registers();
     else if (test_name == "histogram") sequencer.test_histogram();
     else fail($sformatf("unknown test %s", test_name));
