@@ -1653,6 +1653,9 @@ module shp_top_tb #(
       end
       reg_expect(REG_CTRL, 32'h0);
       full_batch_check();
+      // Sign-off takes twelve runs at most, all in use, so the refused write under rst_n
+      // runs at the end of this one.
+      test_reset_refused();
     endtask
 
     // Waits for the apb_pclk edge at which clk is in the given quarter of its cycle, then
