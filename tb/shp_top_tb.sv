@@ -1579,7 +1579,7 @@ module shp_top_tb #(
             end
           join
           // The access either completes with its result from before the reset, or waits
-          // and is performed again on the reset state once rst_n is released. One that
+          // and is performed on the reset state once rst_n is released. One that
           // completed before rst_n fell is over, and its write is cleared.
           completed = done && apb_done_time < assert_time;
           if (!done || err)
@@ -1600,11 +1600,14 @@ module shp_top_tb #(
                              value));
           end
           if (!early && apb_done_time < release_time)
-            fail($sformatf("rst_n %0d cycles into an access: performed again but completed while rst_n was low", d));
+            fail($sformatf("rst_n %0d cycles into an access: performed after the reset but completed while rst_n was low", d));
           reg_expect(REG_CTRL, 32'h0);
         end
       end
       full_batch_check();
+      // Sign-off takes twelve runs at most, all in use, so the refused write under rst_n
+      // runs at the end of this one.
+      test_reset_refused();
     endtask
 
     task automatic test_reset_apb_pclk();
@@ -1653,9 +1656,6 @@ module shp_top_tb #(
       end
       reg_expect(REG_CTRL, 32'h0);
       full_batch_check();
-      // Sign-off takes twelve runs at most, all in use, so the refused write under rst_n
-      // runs at the end of this one.
-      test_reset_refused();
     endtask
 
     // Waits for the apb_pclk edge at which clk is in the given quarter of its cycle, then
@@ -1678,7 +1678,7 @@ module shp_top_tb #(
 
     // A write of SEED or DEST_COUNT is refused while CTRL.ENABLE is 1. With rst_n during
     // the access, pslverr must match what was done: the refusal leaves the reset value,
-    // and a write performed again on the reset state is taken.
+    // and a write performed on the reset state after the reset is taken.
     task automatic test_reset_refused();
       logic [31:0] data, value, reset_value;
       logic [11:0] addr;
@@ -1754,7 +1754,7 @@ module shp_top_tb #(
                              d, offset[k], quarter, value, name,
                              $sformatf("pslverr 0, but %s reads 0x%08h, not the value written", name, data)));
             if (done_time < release_time)
-              fail($sformatf("rst_n %0d cycles into a write of %s: performed again, but completed while rst_n was low",
+              fail($sformatf("rst_n %0d cycles into a write of %s: performed after the reset, but completed while rst_n was low",
                              d, name));
           end
           reg_expect(REG_CTRL, 32'h0);
@@ -1763,7 +1763,7 @@ module shp_top_tb #(
           reg_write(REG_CTRL, CTRL_ALL);
         end
       end
-      note($sformatf("%0d refused writes under rst_n, %0d kept their pslverr, %0d were performed again",
+      note($sformatf("%0d refused writes under rst_n, %0d kept their pslverr, %0d were performed after the reset",
                      rounds, refused, rounds - refused));
       full_batch_check();
     endtask

@@ -104,8 +104,8 @@ clone of commit b8cc53c, and "record of commit 7963dc0" the same on that commit.
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
 | SLVT share | at most 35% | 18.1% of the placed slice, 9.3% of the placed top | `make vt-check` of release 1.0 |
-| Slice scan chains | four, stitched by location | shift simulation passes, chain lengths in `doc/integration.rst` | `make slice-scan-shift` of release 1.0 |
-| Top scan chains | 16, chains 0 to 7 through the rows of slices | shift simulation passes, chain lengths in `doc/integration.rst` | `make top-scan-shift` of release 1.0 |
+| Slice scan chains | four, stitched by location | shift simulation passes, chain lengths in the integration notes, section Scan | `make slice-scan-shift` of release 1.0 |
+| Top scan chains | 16, chains 0 to 7 through the rows of slices | shift simulation passes, chain lengths in the integration notes, section Scan | `make top-scan-shift` of release 1.0 |
 | Slice setup and hold, sign-off | not negative | -47.3 ps setup at SS (14 endpoints), -1.5 ps hold at FF (1 endpoint), recovery of `rst_n` met | slice sign-off run of release 1.0 (-45.3 ps setup, +8.8 ps hold and -30.2 ps recovery in the clean build of commit 4956e37) |
 | Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 62.3 ps slew at TT on 7 pins, 31.3 ps skew at SS | slice sign-off run of release 1.0 (249.8 ps and 55.7 ps in the clean build of commit 4956e37) |
 | Slice static IR drop | at most 1.0% | 0.76% at 72.1 mW | slice sign-off run of release 1.0 |
