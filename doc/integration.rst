@@ -135,7 +135,9 @@ Reset           Clock        Low at least    Release
                                              the fifth after ``rst_n`` rises: two in the synchronizer,
                                              then the spine stage, the column stage and the slice's own
                                              reset register
-``apb_presetn`` ``apb_pclk`` 4 cycles        the APB block leaves reset after the second edge
+``apb_presetn`` ``apb_pclk`` 4 cycles        the APB block leaves reset after the second edge, and
+                                             the core side of the register handshake after the third
+                                             ``clk`` edge, so ``clk`` must run during it too
 =============== ============ =============== ==========================================================
 
 The release count follows from the RTL of ``shp_reset``. An edge that comes within the
@@ -143,7 +145,7 @@ synchronizer's recovery window may add one. The two resets may come in either or
 alone or together, and the interface specification gives the outcome of each case for
 an APB access. On ``rst_n`` the ports' ``tready`` and ``tvalid`` go low in the cycle of
 the assertion, and on ``apb_presetn`` ``apb_pready`` does. The SDC bounds each reset from
-its port to its synchronizer pins by one core period (943 ps), with no removal check. In
+its port to its synchronizers' pins by one core period (943 ps), with no removal check. In
 the shift mode both resets are held high.
 
 Power
