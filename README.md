@@ -20,10 +20,12 @@ described in `doc/flow.rst`). The routed slice of the same build is in
 
 ## Status
 
-Release 1.0 is commit b8cc53c. The design is not signed off. The commits after it change
-only documents, the layout pictures, the run records and the pending rows. `make signoff`
-ran on a clean clone of it (runs record Clean build of release 1.0), and the figures
-below come from that run unless a row names another. Both levels were built to GDS. The
+Release 1.0 is commit b8cc53c. The design is not signed off. Since the release the RTL has
+one repair, of the register handshake across a core reset (runs record Core reset during
+an APB access), and the flow has the three changes listed below. No clean build has
+carried them yet. `make signoff` ran on a clean clone of the release (runs record Clean
+build of release 1.0), and the figures below come from that run unless a row names
+another. Both levels were built to GDS. The
 slice's sign-off run ended SIGNOFF OPEN with 24 checks passed. The top's ended SIGNOFF
 FAIL with 22 checks passed, failing only on pending rows under which nothing failed any
 more (hold at SS and TT, clocks, static IR drop and DRC, all now met), so that its
@@ -60,9 +62,14 @@ took the cells beside the ingress pins from 96% to 68% of the row area and let t
 route to zero violations in eight passes (runs record Top hold delay cells at the ingress
 pins). The RTL changes since the freeze are listed in `runs/README.rst`.
 
-Since release 1.0 the flow has three changes, each tried on copies of the release's routed
-databases. No clean build has carried them yet, so the figures below are still those of
-release 1.0.
+The handshake repair lets the APB reset alone reset both halves of the handshake, so that
+a core reset neither drops an acknowledge on its way to the APB block nor lets the core
+perform an access twice. A write refused for `CTRL.ENABLE` could otherwise take effect
+while `apb_pslverr` reported it refused. The top bench's `reset_apb_core` run checks that
+case in every cycle of the access and fails on the RTL of release 1.0.
+
+The three flow changes since release 1.0 were each tried on copies of the release's routed
+databases.
 
 * The slice views take the slice constraints' 5% derate on their input checks, which
   `write_timing_model` leaves out. The top had read hold into the slices about 11.5 ps
