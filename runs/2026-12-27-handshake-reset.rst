@@ -5,8 +5,8 @@ Runs: ``tb/run_benches.sh top`` (Verilator, ``BENCH_JOBS=4``) on commit 9af912e 
 the test alone, on the RTL of commit b05811b with the bench of commit 9af912e, in a
 scratch worktree that is not kept. ``make mutants-top`` and ``make reset-x`` on commits
 e14d397 and 9af912e. ``.ci/run`` in a fresh clone of commit 1c615f2 under ``env -i`` with
-an empty home folder (22 min, both makes exit 0). The layout of this RTL is in the runs
-record Clean build of commit 1c615f2.
+an empty home folder (22 min, both makes exit 0). No layout of this RTL had been built
+when these runs were made.
 
 Cause
 -----
