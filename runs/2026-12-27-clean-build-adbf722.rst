@@ -1,0 +1,57 @@
+Clean build of commit adbf722
+=============================
+
+Run: on a machine with an empty build cache, ``make slice-final`` from 15:05 UTC on
+2026-12-27, then ``make signoff`` with ``SIGNOFF_JOBS=8`` and ``SIGNOFF_RECORD=--record``
+in the environment from 17:18, in the project's working tree at commit adbf722. The slice
+stages started on commit b05811b, whose slice inputs are those of commit adbf722 by the
+stages' own hashes, which ``make signoff`` found up to date. A first start of ``make
+signoff`` with the two settings on the command line was stopped after two minutes, because
+command-line variables enter the stage hashes and it had begun the slice's synthesis
+again. Both levels carry the flow changes since release 1.0, and the top carries the
+handshake repair (runs record Core reset during an APB access).
+
+Slice
+-----
+
+The slice took 2 h 9 min from synthesis to its final stage at the flow's thread counts:
+36 min in the tree stage, 37 min in detailed routing and 38 min in the ECO. Its views
+took 3 min in ``make signoff``. Its sign-off run read
+the same figures as the trial of the slice ECO on the routed slice of release 1.0 (runs
+record Slice ECO: clock sink buffers, useful skew and margins for the route).
+
+=================================== ============================ ============================
+Slice sign-off                      Release 1.0                  This build
+=================================== ============================ ============================
+setup at SS                         -47.3 ps, 14 endpoints       -16.6 ps, 2 endpoints
+hold at FF                          -1.5 ps, 1 endpoint          +7.9 ps
+clock slew at TT                    62.3 ps on 7 pins            47.5 ps
+port register skew at SS            31.3 ps                      31.1 ps
+data slew at SS                     3 pins, worst 390.2 ps       1 pin, 324.1 ps
+static IR drop (VSS)                0.76%                        0.76%
+power at TT                         72.1 mW                      72.2 mW
+=================================== ============================ ============================
+
+The first sign-off run ended SIGNOFF FAIL with 25 checks passed, failing only on the eight
+pending rows under which nothing failed any more (hold at FF, clock slew at TT, and data
+slew at TT and FF, in both modes) and on the two misses, which had rows with the figures
+of release 1.0. With the rows renewed, a second whole run of ``signoff run
+signoff/shp_slice.toml`` on the same build ended::
+
+  SIGNOFF OPEN shp_slice (not signed off): 27 passed; open: slack, electrical; not
+  applicable: frozen, antenna, rebuilt, levels, faults
+
+The setup misses are the scatter's lane multiply, whose delay-line clock arrives 99 ps
+after the lane register's clock, and the count lane's clock gate enable, whose gate sees
+``clk`` 236 ps before the register that drives the enable::
+
+  -0.0166   u_engine/u_scatter/delay[0][34]$_DFF_P_/QN to u_engine/u_scatter/u_lane/high_scaled[31]$_DFF_P_/D
+  -0.0160   u_engine/fill_buffer$_SDFFE_PN0P_/QN to u_engine/u_count/u_lane_gate/u_icg/ENA
+
+``make slice-scan-shift`` passed through the four chains (three of 1,055 flops and one of
+1,056).
+
+Top
+---
+
+The top was not built to the end of this record.

@@ -22,16 +22,15 @@ described in `doc/flow.rst`). The routed slice of the same build is in
 
 Release 1.0 is commit b8cc53c. The design is not signed off. Since the release the RTL has
 one repair, of the register handshake across a core reset (runs record Core reset during
-an APB access), and the flow has the three changes listed below. No clean build has
-carried them yet. `make signoff` ran on a clean clone of the release (runs record Clean
-build of release 1.0), and the figures below come from that run unless a row names
-another. Both levels were built to GDS. The
-slice's sign-off run ended SIGNOFF OPEN with 24 checks passed. The top's ended SIGNOFF
-FAIL with 22 checks passed, failing only on pending rows under which nothing failed any
-more (hold at SS and TT, clocks, static IR drop and DRC, all now met), so that its
-verdict without them is SIGNOFF OPEN. Every miss stands with its figure and cause in
-`signoff/pending`. The SRAM figures are estimates, because the platform's SRAMs have a
-typical view only.
+an APB access), and the flow has the changes listed below. The slice of commit adbf722 was
+built from its sources into an empty build folder, and its sign-off run ended SIGNOFF OPEN
+with 27 checks passed, open on setup and data slew (runs record Clean build of commit
+adbf722). The top with the handshake repair has not been built to the end yet, so the top
+and flat figures below are still those of release 1.0's clean build (runs record Clean
+build of release 1.0), in which the top was built to GDS and its sign-off run ended
+SIGNOFF FAIL with 22 checks passed, failing only on pending rows under which nothing
+failed any more. Every miss stands with its figure and cause in `signoff/pending`. The
+SRAM figures are estimates, because the platform's SRAMs have a typical view only.
 
 Closed:
 
@@ -40,15 +39,14 @@ Closed:
 * outlines, channels, starting utilization and SLVT share
 * scan shift through every chain of both levels, and the four-state reset
 * LVS, DRC, routing and static IR drop of both levels
-* clock slew and port register skew of the top, and port register skew and recovery of
+* clock slew and port register skew of both levels, and hold and recovery of
   the slice
 * the throughput goal at six slices (5.278 rows per cycle against 5.19)
 
 Open:
 
-* slice: setup -47.3 ps at SS (14 endpoints, from the drain's buffer flag), hold -1.5 ps
-  at FF into a staging SRAM input, clock slew 62.3 ps on 7 pins of drain queue 0, and
-  data slew on 3 pins at SS
+* slice: setup -16.6 ps at SS (2 endpoints, the scatter's lane multiply and the count
+  lane's clock gate enable) and data slew on 1 pin at SS (324.1 ps)
 * top: setup -35.9 ps at SS (114 endpoints, the dealer's slot registers and the ring's
   first stations), output setup -1.0 ps, hold -10.7 ps at FF (86 endpoints), and data
   slew on 12 pins at SS
@@ -68,8 +66,9 @@ perform an access twice. A write refused for `CTRL.ENABLE` could otherwise take 
 while `apb_pslverr` reported it refused. The top bench's `reset_apb_core` run checks that
 case in every cycle of the access and fails on the RTL of release 1.0.
 
-The three flow changes since release 1.0 were each tried on copies of the release's routed
-databases.
+The flow changes since release 1.0 were first tried on copies of the release's routed
+databases, and the slice's clean build of commit adbf722 read the same sign-off figures as
+its trial.
 
 * The slice views take the slice constraints' 5% derate on their input checks, which
   `write_timing_model` leaves out. The top had read hold into the slices about 11.5 ps
@@ -87,6 +86,9 @@ databases.
   record Top ECO on the routed top of release 1.0). The ECO's route took 1 h 52 min on
   10 threads, and the route stage leaves out the passes after its first, about 55 min of
   release 1.0's 1 h 37 min.
+* Flat timing applies the slice constraints' exception on the slice reset register's
+  preset, which has no removal check and which the top's SDC cannot name. On the trial
+  top of the ECO it was flat timing's only hold miss at FF (-6.6 ps).
 
 ## Targets and results
 
@@ -111,12 +113,12 @@ clone of commit b8cc53c, and "record of commit 7963dc0" the same on that commit.
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
 | SLVT share | at most 35% | 18.1% of the placed slice, 9.3% of the placed top | `make vt-check` of release 1.0 |
-| Slice scan chains | four, stitched by location | shift simulation passes, chain lengths in the integration notes, section Scan | `make slice-scan-shift` of release 1.0 |
+| Slice scan chains | four, stitched by location | shift simulation passes, chain lengths in the integration notes, section Scan | `make slice-scan-shift` of release 1.0 and of the clean build of commit adbf722 |
 | Top scan chains | 16, chains 0 to 7 through the rows of slices | shift simulation passes, chain lengths in the integration notes, section Scan | `make top-scan-shift` of release 1.0 |
-| Slice setup and hold, sign-off | not negative | -47.3 ps setup at SS (14 endpoints), -1.5 ps hold at FF (1 endpoint), recovery of `rst_n` met | slice sign-off run of release 1.0 (-45.3 ps setup, +8.8 ps hold and -30.2 ps recovery in the clean build of commit 4956e37) |
-| Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 62.3 ps slew at TT on 7 pins, 31.3 ps skew at SS | slice sign-off run of release 1.0 (249.8 ps and 55.7 ps in the clean build of commit 4956e37) |
-| Slice static IR drop | at most 1.0% | 0.76% at 72.1 mW | slice sign-off run of release 1.0 |
-| Slice DRC, LVS, routing | clean | DRC, LVS and routing pass (LVS by tracing, with no device extraction on ASAP7), and the ECO's route ends with 0 violations | slice sign-off run of release 1.0 |
+| Slice setup and hold, sign-off | not negative | -16.6 ps setup at SS (2 endpoints), hold met (+7.9 ps at FF), recovery of `rst_n` met | slice sign-off run of the clean build of commit adbf722 (-47.3 ps setup and -1.5 ps hold in release 1.0) |
+| Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 47.5 ps slew at TT, 31.1 ps skew at SS | slice sign-off run of the clean build of commit adbf722 (62.3 ps slew on 7 pins in release 1.0) |
+| Slice static IR drop | at most 1.0% | 0.76% at 72.2 mW | slice sign-off run of the clean build of commit adbf722 |
+| Slice DRC, LVS, routing | clean | DRC, LVS and routing pass (LVS by tracing, with no device extraction on ASAP7), and the ECO's route ends with 0 violations | slice sign-off run of the clean build of commit adbf722 |
 | Top routing | clean | 0 violations in eight passes, 1,033,608 um of wire | `make top-route` of release 1.0 (killed at 48.9 GB in the clean build of commit 4956e37) |
 | Top setup and hold, extracted | not negative | -35.9 ps setup (TNS -1,026.9 ps), -10.7 ps hold | `make top-final` of release 1.0 |
 | Top setup and hold, sign-off | not negative | -35.9 ps setup at SS (114 endpoints), -1.0 ps output setup, hold met at SS and TT and -10.7 ps at FF (86 endpoints), gate-level simulation passes | top sign-off run of release 1.0 (-121.5 ps setup in the record of commit 7963dc0) |
