@@ -70,6 +70,11 @@ the same two survivors as before, in ``shp_reset_stage`` and ``shp_batch_engine`
 of failing, the RTL of commit b05811b missed in 7 of 268 rounds, all at 32 to 34 cycles
 into the access, on ``SEED`` and ``DEST_COUNT``.
 
+``signoff run signoff/shp_top.toml --only gatesim`` on the top's synthesized netlist of the
+clean build of commit adbf722 passed all twelve runs from three random starts and from all
+ones (115 s). Its final-netlist half could not run then, since the top was not yet routed,
+so the check as a whole ended in error.
+
 Not run: the response rewrite at the ``apb_pclk`` edge of ``finish`` is a timing case that
 the zero-delay benches cannot show, and no bench shifts ``clk`` by fractions of a
 picosecond against ``apb_pclk``. The APB reset side was run only through the existing
