@@ -75,6 +75,10 @@ clean build of commit adbf722 passed all twelve runs from three random starts an
 ones (115 s). Its final-netlist half could not run then, since the top was not yet routed,
 so the check as a whole ended in error.
 
+The crossing and equivalence groups passed on the placed top of that build, through a
+scratch copy of ``signoff/shp_top.toml`` that named ``3_place.odb`` as the layout (7 of 7
+crossing items with the new reset synchronizer, 6 of 6 equivalence items).
+
 Not run: the response rewrite at the ``apb_pclk`` edge of ``finish`` is a timing case that
 the zero-delay benches cannot show, and no bench shifts ``clk`` by fractions of a
 picosecond against ``apb_pclk``. The APB reset side was run only through the existing
