@@ -54,4 +54,21 @@ after the lane register's clock, and the count lane's clock gate enable, whose g
 Top
 ---
 
-The top was not built to the end of this record.
+The top's stages started at 17:24 in ``make signoff``. Synthesis gave 31,163 cells with
+9,106 scan flops, one more than release 1.0, the register after the new handshake
+synchronizer, whose two ``DFFASRHQNx1`` stages join the reset flops outside the chains (10
+against 8).
+
+============================== ================== ========= ==========================
+Top, functional mode           setup WNS / TNS    hold WNS  Hold cells
+============================== ================== ========= ==========================
+detailed placement             +1.5 / 0           -0.0
+clock tree (22 min)            -1.5 / -13.2       -2.0      3,038, 2,616 HB4xp67
+global route (38 min)          +1.1 / 0           +5.2      9,600, 3,699 HB4xp67
+============================== ================== ========= ==========================
+
+The figures are the flow's own reports (``top_place_summary.txt``, ``top_timing_cts.rpt``
+and ``top_timing_grt.rpt``), on placement and global-route parasitics. Release 1.0 read
+-5.7 / -9.5 ps and -5.1 ps at global route. The route stage of one pass, the ECO, the
+final stages and the top's sign-off had not run when this record was written, so no
+routed or extracted figure of this top is given here.

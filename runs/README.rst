@@ -167,6 +167,8 @@ f18c7e6    slice    ECO clock steps, release DB  sign-off        -16.6    -32.7 
 bf4b33b    top      ECO on release top, views    ECO             -23.6    -246.9     +2.9             0     1,284 cells, route 1 h 52 min, 28.8 GB
 bf4b33b    top      ECO on release top, views    sign-off        -22.3    -244.9     met              pass  FAIL, 26 passed, flat hold -6.63 ps
 adbf722    slice    clean build, new cache       sign-off        -16.6    -32.7      +7.9             pass  OPEN, 27 passed, 72.2 mW, IR 0.76%
+adbf722    top      clean build, new cache       clock tree      -1.5     -13.2      -2.0                   3,038 hold cells, 2,616 HB4xp67
+adbf722    top      clean build, new cache       global route    +1.1     0          +5.2    0              9,600 hold cells, 3,699 HB4xp67
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
