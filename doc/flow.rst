@@ -12,8 +12,11 @@ into its stages. The results of each level are in ``build/shp_slice`` and
 A stage runs again only when the content of its inputs changes. Its stamp under
 ``stamps/`` holds a hash of the stage's files, the stamp of the stage before it, the tool
 versions and the command-line variables, with the checkout's own path taken out, so
-that a checkout at another path finds its results. The tables below list the project's
-files that each stage hashes besides the stamp before it.
+that a checkout at another path finds its results. A setting such as ``SIGNOFF_JOBS`` or
+``SIGNOFF_RECORD`` therefore goes in the environment when stages built by an earlier
+command are to be kept, since on the command line it changes every stage's hash and the
+levels are built again from synthesis. The tables below list the project's files that
+each stage hashes besides the stamp before it.
 
 Tests and CI
 ------------
