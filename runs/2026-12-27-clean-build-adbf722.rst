@@ -69,6 +69,8 @@ global route (38 min)          +1.1 / 0           +5.2      9,600, 3,699 HB4xp67
 
 The figures are the flow's own reports (``top_place_summary.txt``, ``top_timing_cts.rpt``
 and ``top_timing_grt.rpt``), on placement and global-route parasitics. Release 1.0 read
--5.7 / -9.5 ps and -5.1 ps at global route. The route stage of one pass, the ECO, the
-final stages and the top's sign-off had not run when this record was written, so no
-routed or extracted figure of this top is given here.
+-5.7 / -9.5 ps and -5.1 ps at global route. Global routing left no overflow, with
+1,123,699 um of wire. The route stage's single pass took 1 h 4 min on 10 threads (peak
+24.6 GB) and left 22,714 violations, which the ECO's whole route is there to clear. The
+ECO began at 20:08. The ECO, the final stages and the top's sign-off had not ended when
+this record was written, so no routed or extracted figure of this top is given here.

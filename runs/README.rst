@@ -169,6 +169,7 @@ bf4b33b    top      ECO on release top, views    sign-off        -22.3    -244.9
 adbf722    slice    clean build, new cache       sign-off        -16.6    -32.7      +7.9             pass  OPEN, 27 passed, 72.2 mW, IR 0.76%
 adbf722    top      clean build, new cache       clock tree      -1.5     -13.2      -2.0                   3,038 hold cells, 2,616 HB4xp67
 adbf722    top      clean build, new cache       global route    +1.1     0          +5.2    0              9,600 hold cells, 3,699 HB4xp67
+adbf722    top      clean build, new cache       detailed route                                             one pass, 22,714 violations, 1 h 4 min
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
