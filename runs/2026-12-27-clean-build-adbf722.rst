@@ -72,5 +72,15 @@ and ``top_timing_grt.rpt``), on placement and global-route parasitics. Release 1
 -5.7 / -9.5 ps and -5.1 ps at global route. Global routing left no overflow, with
 1,123,699 um of wire. The route stage's single pass took 1 h 4 min on 10 threads (peak
 24.6 GB) and left 22,714 violations, which the ECO's whole route is there to clear. The
-ECO began at 20:08. The ECO, the final stages and the top's sign-off had not ended when
-this record was written, so no routed or extracted figure of this top is given here.
+ECO began at 20:08. On the route stage's extracted wires it read setup -43.9 ps (TNS
+-2,117.1 ps) at SS and hold +0.9 ps at FF, with 61 slew violators, and after its repairs
+and legalization, on placement estimates of the changed nets, setup +10.0 ps and hold
++5.1 ps with no slew violator (738 cells new or resized). It then took the wire off 53,074
+nets for its whole route, which had not ended when this record was written, nor had the
+final stages or the top's sign-off, so no routed sign-off figure of this top is given
+here::
+
+  top_eco: slow setup WNS   -43.9 ps TNS   -2117.1 ps, hold WNS    1.0 ps TNS      0.0 ps
+  top_eco: fast setup WNS   180.8 ps TNS       0.0 ps, hold WNS    0.9 ps TNS      0.0 ps
+  top_eco: slow setup WNS    10.0 ps TNS       0.0 ps, hold WNS    8.2 ps TNS      0.0 ps
+  top_eco: fast setup WNS   180.8 ps TNS       0.0 ps, hold WNS    5.1 ps TNS      0.0 ps
