@@ -221,11 +221,9 @@ Target                    Picture under ``doc/images``     Build drawn
 ``slice-picture``         ``slice_placed.png``, placed     commit ffcf317
 ``top-picture``           ``top_placed.png``, placed       commit 85f977c
 ``slice-picture-routed``  ``slice_routed.png``, routed     the clean build of commit adbf722
-``top-picture-routed``    ``top_routed.png``, routed       the clean rebuild of commit 7963dc0, drawn
-                                                           with ``scripts/layout_png.py`` as this target
-                                                           does
+``top-picture-routed``    ``top_routed.png``, routed       the clean build of commit adbf722
 ``slice-picture-units``   ``slice_units.png``, by unit     the clean build of commit adbf722
-``top-picture-units``     ``top_units.png``, by unit       the clean rebuild of commit 7963dc0
+``top-picture-units``     ``top_units.png``, by unit       the clean build of commit adbf722
 ========================= ================================ ==============================================
 
 The pictures by unit (``make unit-pictures`` draws both) are read from the databases in

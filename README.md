@@ -10,7 +10,7 @@ The design is in ASAP7 at 1.06 GHz, in two levels: the slice `shp_slice`, with f
 
 ![routed top, cells by unit](doc/images/top_units.png)
 
-The routed top of release 1.0 (594.6 x 297.3 um), with the six slices as outlines and
+The routed top of the clean build of commit adbf722 (594.6 x 297.3 um), with the six slices as outlines and
 the top's cells coloured by unit: the ingress and dealer at the west end, the link and
 lane stations along the slices' pin edges, the ring stations across the middle of the
 spine and the egress at the east end. Buffers and the top's logic cells, whose names
