@@ -11,6 +11,14 @@ command-line variables enter the stage hashes and it had begun the slice's synth
 again. Both levels carry the flow changes since release 1.0, and the top carries the
 handshake repair (runs record Core reset during an APB access).
 
+A second build ran on another machine with an empty build cache, from 22:26 UTC on
+2026-12-27: ``make signoff`` with the same two settings in the environment, in the
+project's working tree at commit 560dadc, whose stage inputs are those of commit adbf722
+(only records and documents changed between them). Each stage that both builds finished
+read the same figures in both, at the flow's fixed thread counts. The second machine took
+about 0.6 of the first one's time. Figures below are the first build's where the second
+read the same, and the routed top's figures are the second build's.
+
 Slice
 -----
 
@@ -51,6 +59,13 @@ after the lane register's clock, and the count lane's clock gate enable, whose g
 ``make slice-scan-shift`` passed through the four chains (three of 1,055 flops and one of
 1,056).
 
+In the second build the slice took 1 h 20 min from synthesis to its final stage (23 min in
+the tree stage, 22 min in detailed routing and 23 min in the ECO). Its sign-off run, with
+``--record``, ended SIGNOFF OPEN with 26 checks passed and the ``record`` check not
+applicable, since a run with ``--record`` writes runs/signoff.csv and compares nothing. It
+read the same figures as the first build's, and runs/signoff.csv was left unchanged.
+``make slice-scan-shift`` passed again.
+
 Top
 ---
 
@@ -76,11 +91,31 @@ ECO began at 20:08. On the route stage's extracted wires it read setup -43.9 ps 
 -2,117.1 ps) at SS and hold +0.9 ps at FF, with 61 slew violators, and after its repairs
 and legalization, on placement estimates of the changed nets, setup +10.0 ps and hold
 +5.1 ps with no slew violator (738 cells new or resized). It then took the wire off 53,074
-nets for its whole route, which had not ended when this record was written, nor had the
-final stages or the top's sign-off, so no routed sign-off figure of this top is given
-here::
+nets for its whole route, which the first build did not see end::
 
   top_eco: slow setup WNS   -43.9 ps TNS   -2117.1 ps, hold WNS    1.0 ps TNS      0.0 ps
   top_eco: fast setup WNS   180.8 ps TNS       0.0 ps, hold WNS    0.9 ps TNS      0.0 ps
   top_eco: slow setup WNS    10.0 ps TNS       0.0 ps, hold WNS    8.2 ps TNS      0.0 ps
   top_eco: fast setup WNS   180.8 ps TNS       0.0 ps, hold WNS    5.1 ps TNS      0.0 ps
+
+In the second build the top's stages took 1 h 36 min from synthesis to the end of the
+one-pass route (12 min in the tree stage, 25 min in global routing, 33 min in the route
+stage, at a peak of 24.6 GB), and every figure above came out the same. Its ECO took
+94 min, and its whole route went from 23,363 violations after the first pass to 0 after
+the eighth, with 1,043,706 um of wire, at a peak of 28.7 GB on 10 threads. On the routed
+wires, extracted, the ECO read setup -64.8 ps (TNS -1,024.1 ps) at SS, 74.8 ps below its
+figure on placement estimates, hold +3.2 ps at FF and one slew violator::
+
+  top_eco: after, extracted parasitics, functional mode, 94 min in
+  top_eco: slow setup WNS   -64.8 ps TNS   -1024.1 ps, hold WNS    7.3 ps TNS      0.0 ps
+  top_eco: fast setup WNS   181.5 ps TNS       0.0 ps, hold WNS    3.2 ps TNS      0.0 ps
+  top_eco: slew violators 1, capacitance violators 0
+  top_eco: detailed route violations 0
+
+The final stage's report (``top_timing_final.rpt``) read the same -64.8 ps, on the
+dealer's path from ``u_dealer.pending[1]`` to ``u_dealer.g_slot_register[0].slot_register[74]``:
+940 ps at SS from the launching flop's clock pin to the capture flop's input, 155 ps of it
+in two buffered nets of 24 and 20 loads with their wires, against a capture clock, behind
+the slot register's clock gate, that arrives 74.3 ps before the launch clock, 53.7 ps of it
+given back as reconvergence credit. Release 1.0's top missed setup at sign-off on the same
+path class, by 35.9 ps.
