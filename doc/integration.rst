@@ -238,7 +238,7 @@ functional mode, and 4 ns in the shift mode. ``scan_in[15]`` and ``scan_out[15]`
 timed on ``apb_pclk``.
 
 ======= ============================================ ================
-Chains  Path                                         Flops, release
+Chains  Path                                         Flops
 ======= ============================================ ================
 0 to 3  chain *n* of slices 0, 1 and 2 in series     3,165 or 3,168
 4 to 7  chain *n* - 4 of slices 3, 4 and 5           3,165 or 3,168
@@ -248,10 +248,10 @@ Chains  Path                                         Flops, release
 
 Each chain enters at ``scan_in`` *c* on the west edge and leaves at ``scan_out`` *c* on
 the east edge. A slice's four chains hold three of 1,055 flops and one of 1,056, 4,221 in
-all, and the top's own chains hold 9,105 flops. A full load takes 3,168 shift cycles,
-31.7 us at 100 MHz. The shift simulation passes through all 16 chains of the release
-build (``make top-scan-shift``), and through the slice's four chains
-(``make slice-scan-shift``).
+all, and the top's own chains hold 9,106 flops. A full load takes 3,168 shift cycles,
+31.7 us at 100 MHz. The figures are those of the clean build of commit adbf722, whose
+shift simulation passes through all 16 chains (``make top-scan-shift``) and through the
+slice's four chains (``make slice-scan-shift``).
 
 Slice port budgets
 ------------------

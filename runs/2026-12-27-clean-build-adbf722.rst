@@ -98,7 +98,7 @@ nets for its whole route, which the first build did not see end::
   top_eco: slow setup WNS    10.0 ps TNS       0.0 ps, hold WNS    8.2 ps TNS      0.0 ps
   top_eco: fast setup WNS   180.8 ps TNS       0.0 ps, hold WNS    5.1 ps TNS      0.0 ps
 
-In the second build the top's stages took 1 h 36 min from synthesis to the end of the
+In the second build the top's stages took 1 h 36 min from its abstract to the end of the
 one-pass route (12 min in the tree stage, 25 min in global routing, 33 min in the route
 stage, at a peak of 24.6 GB), and every figure above came out the same. Its ECO took
 94 min, and its whole route went from 23,363 violations after the first pass to 0 after
@@ -119,3 +119,59 @@ in two buffered nets of 24 and 20 loads with their wires, against a capture cloc
 the slot register's clock gate, that arrives 74.3 ps before the launch clock, 53.7 ps of it
 given back as reconvergence credit. Release 1.0's top missed setup at sign-off on the same
 path class, by 35.9 ps.
+
+The final stage and the GDS took 9 min. The top's sign-off run, ``signoff run
+signoff/shp_top.toml -j 14 --record`` from 03:10 UTC on 2026-12-28, took 34 min and
+ended::
+
+  SIGNOFF FAIL shp_top (not signed off): 25 passed; failed: slack, clocks, electrical;
+  open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+It failed on three pending rows of release 1.0 under which nothing failed any more (output
+setup at SS and hold at FF in both modes) and on misses that had no row or a row with
+release 1.0's figures:
+
+=================================== ============================ ============================
+Top sign-off                        Release 1.0                  This build
+=================================== ============================ ============================
+setup at SS                         -35.9 ps, 114 endpoints      -64.8 ps, 82 endpoints
+output setup at SS                  -1.0 ps                      +30.6 ps
+hold at FF                          -10.7 ps, 86 endpoints       +3.2 ps
+clock slew at TT                    met                          94.5 ps on 11 pins
+port register skew at SS            met                          26.3 ps
+data slew                           12 pins at SS                1 pin at every corner, 415.3 ps at SS
+static IR drop (VSS)                1.30%                        1.30%
+power at TT                         470.1 mW                     471.4 mW
+=================================== ============================ ============================
+
+Of the 82 setup endpoints, 79 are the dealer's slot registers, from its pending count (70)
+and its pointer (9), and 3 are ring inputs into the ring's first stations (worst
+``ring_in[353]``, -11.1 ps). The clock slew is on the 11 sinks of one leaf net,
+``clknet_4_13_0_u_ingress.g_port[1].g_row[1].row_clk``, driven by a BUFx12 at the west
+edge (x 0.54 um) over 58.6 um of the rows beside the ingress pins. Sign-off's TT
+extraction gives that net 16.3 fF and 3.3 kohm, against 1.3 and 2.4 fF for two other leaf
+nets of the ingress rows. The data slew pin is the input of ``slew_buffer50018``, one of
+the ECO's own buffers on the broadcast of ``cfg_enable``, 181 um east of its driver, which
+also drives ``u_slice_1`` and ``u_slice_4``. Neither wire has been traced further. DRC,
+LVS, routing, IR drop, gate-level simulation, crossings and equivalence passed, and the
+``levels`` check stays open on the slice's OPEN verdict.
+
+The project's checks in the same ``make signoff``:
+
+* ``make top-scan-shift`` passed through all 16 chains (9,106 of the top's flops and
+  6 x 4,221 in the slices).
+* ``make vt-check`` passed: 18.1% SLVT in the placed slice and 9.6% in the placed top.
+* ``make flat-timing`` failed on setup only: -64.77 ps at func SS (TNS -1,198.24 ps), the
+  same worst slack as the top's own run, with hold met in both modes (+7.34 ps at SS,
+  +3.23 ps at FF). The slice alone read -16.62 ps. The slice reset register's preset,
+  flat timing's only hold miss in the trial of the ECO on release 1.0, no longer misses.
+* ``make port-slack`` failed with 140 problems in 2,592 comparisons (476 in release 1.0),
+  worst the setup of ``scan_in[3]`` at ``u_slice_0``, 215.9 ps flat against 319.8 ps alone,
+  then the setup of ``in_ready`` at ``u_slice_2`` (95.3 ps worse) and the hold at SS of
+  ``out_dest``, ``out_batch_end`` and ``out_row`` bits, 20 to 88 ps worse flat.
+* ``make utilization`` gave 60.9% for the slice and 72.3% for the top.
+
+``make signoff`` ended at 04:01 with exit status 2, failing on the top's sign-off run,
+flat timing and port slack. The pending rows of the top and of the two flat checks were
+then renewed from these runs, and runs/signoff.csv holds the top's figures from the
+``--record`` run.

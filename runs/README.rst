@@ -170,6 +170,8 @@ adbf722    slice    clean build, new cache       sign-off        -16.6    -32.7 
 adbf722    top      clean build, new cache       clock tree      -1.5     -13.2      -2.0                   3,038 hold cells, 2,616 HB4xp67
 adbf722    top      clean build, new cache       global route    +1.1     0          +5.2    0              9,600 hold cells, 3,699 HB4xp67
 adbf722    top      clean build, new cache       detailed route                                             one pass, 22,714 violations, 1 h 4 min
+adbf722    top      clean build, new cache       ECO             -64.8    -1,024.1   +3.2             0     738 cells, route 94 min, 28.7 GB
+adbf722    top      clean build, new cache       sign-off        -64.8    -1,018     +3.2             pass  FAIL on new misses, 25 passed, IR 1.30%
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records

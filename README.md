@@ -22,15 +22,15 @@ described in `doc/flow.rst`). The routed slice of the same build is in
 
 Release 1.0 is commit b8cc53c. The design is not signed off. Since the release the RTL has
 one repair, of the register handshake across a core reset (runs record Core reset during
-an APB access), and the flow has the changes listed below. The slice of commit adbf722 was
-built from its sources into an empty build folder, and its sign-off run ended SIGNOFF OPEN
-with 27 checks passed, open on setup and data slew (runs record Clean build of commit
-adbf722). The top with the handshake repair has not been built to the end yet, so the top
-and flat figures below are still those of release 1.0's clean build (runs record Clean
-build of release 1.0), in which the top was built to GDS and its sign-off run ended
-SIGNOFF FAIL with 22 checks passed, failing only on pending rows under which nothing
-failed any more. Every miss stands with its figure and cause in `signoff/pending`. The
-SRAM figures are estimates, because the platform's SRAMs have a typical view only.
+an APB access), and the flow has the changes listed below. Both levels of commit adbf722
+were built from their sources into an empty build folder with `make signoff` (runs record
+Clean build of commit adbf722). The slice's sign-off run ended SIGNOFF OPEN with 27 checks
+passed, open on setup and data slew. The top's sign-off run ended SIGNOFF FAIL with 25
+checks passed: on its new misses, which had no pending rows yet, and on three pending rows
+under which nothing failed any more. With the rows renewed, the top's second sign-off run
+of the same build is given in the runs record. Every miss stands with its figure and cause
+in `signoff/pending`. The SRAM figures are estimates, because the platform's SRAMs have a
+typical view only.
 
 Closed:
 
@@ -39,21 +39,21 @@ Closed:
 * outlines, channels, starting utilization and SLVT share
 * scan shift through every chain of both levels, and the four-state reset
 * LVS, DRC, routing and static IR drop of both levels
-* clock slew and port register skew of both levels, and hold and recovery of
-  the slice
+* port register skew of both levels, clock slew of the slice, and hold and recovery of
+  both levels
 * the throughput goal at six slices (5.278 rows per cycle against 5.19)
 
 Open:
 
 * slice: setup -16.6 ps at SS (2 endpoints, the scatter's lane multiply and the count
   lane's clock gate enable) and data slew on 1 pin at SS (324.1 ps)
-* top: setup -35.9 ps at SS (114 endpoints, the dealer's slot registers and the ring's
-  first stations), output setup -1.0 ps, hold -10.7 ps at FF (86 endpoints), and data
-  slew on 12 pins at SS
-* flat timing across both levels (-47.3 ps setup at SS, the slice's own path, and
-  -21.6 ps hold at FF into the slices) and the slice ports' flat slack (476 problems),
-  with the slices seeing `clk` 8 to 21 ps after the top's mean after routing and the top
-  repairing hold into them against views without the derate on their input checks
+* top: setup -64.8 ps at SS (82 endpoints, the dealer's slot registers and three ring
+  inputs), clock slew at TT on the 11 sinks of one ingress leaf net (94.5 ps), and data
+  slew on 1 pin at every corner (415.3 ps at SS), the input of one of the ECO's slew
+  buffers
+* flat timing across both levels (-64.8 ps setup at SS, the top's own path; hold met) and
+  the slice ports' flat slack (140 problems, worst the setup of `scan_in[3]` at
+  `u_slice_0`, 103.9 ps worse flat)
 
 Release 1.0 carries the top's hold delay at its input ports in HB4xp67 delay cells, which
 took the cells beside the ingress pins from 96% to 68% of the row area and let the top
@@ -85,7 +85,9 @@ its trial.
   hold at FF went from -21.6 to -6.6 ps and the slice port problems from 476 to 86 (runs
   record Top ECO on the routed top of release 1.0). The ECO's route took 1 h 52 min on
   10 threads, and the route stage leaves out the passes after its first, about 55 min of
-  release 1.0's 1 h 37 min.
+  release 1.0's 1 h 37 min. In the clean build of commit adbf722 the ECO repaired to
+  +10.0 ps of setup on placement estimates, and its whole route ended with 0 violations
+  at -64.8 ps on the extracted wires.
 * Flat timing applies the slice constraints' exception on the slice reset register's
   preset, which has no removal check and which the top's SDC cannot name. On the trial
   top of the ECO it was flat timing's only hold miss at FF (-6.6 ps).
@@ -112,22 +114,22 @@ clone of commit b8cc53c, and "record of commit 7963dc0" the same on that commit.
 | Top outline | 2:1 | 594.56 x 297.28 um, 2.000:1 | `make top-floorplan`, commit 85f977c |
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
-| SLVT share | at most 35% | 18.1% of the placed slice, 9.3% of the placed top | `make vt-check` of release 1.0 |
+| SLVT share | at most 35% | 18.1% of the placed slice, 9.6% of the placed top | `make vt-check` of the clean build of commit adbf722 (9.3% of the top in release 1.0) |
 | Slice scan chains | four, stitched by location | shift simulation passes, chain lengths in the integration notes, section Scan | `make slice-scan-shift` of release 1.0 and of the clean build of commit adbf722 |
-| Top scan chains | 16, chains 0 to 7 through the rows of slices | shift simulation passes, chain lengths in the integration notes, section Scan | `make top-scan-shift` of release 1.0 |
+| Top scan chains | 16, chains 0 to 7 through the rows of slices | shift simulation passes, chain lengths in the integration notes, section Scan | `make top-scan-shift` of release 1.0 and of the clean build of commit adbf722 |
 | Slice setup and hold, sign-off | not negative | -16.6 ps setup at SS (2 endpoints), hold met (+7.9 ps at FF), recovery of `rst_n` met | slice sign-off run of the clean build of commit adbf722 (-47.3 ps setup and -1.5 ps hold in release 1.0) |
 | Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 47.5 ps slew at TT, 31.1 ps skew at SS | slice sign-off run of the clean build of commit adbf722 (62.3 ps slew on 7 pins in release 1.0) |
 | Slice static IR drop | at most 1.0% | 0.76% at 72.2 mW | slice sign-off run of the clean build of commit adbf722 |
 | Slice DRC, LVS, routing | clean | DRC, LVS and routing pass (LVS by tracing, with no device extraction on ASAP7), and the ECO's route ends with 0 violations | slice sign-off run of the clean build of commit adbf722 |
-| Top routing | clean | 0 violations in eight passes, 1,033,608 um of wire | `make top-route` of release 1.0 (killed at 48.9 GB in the clean build of commit 4956e37) |
-| Top setup and hold, extracted | not negative | -35.9 ps setup (TNS -1,026.9 ps), -10.7 ps hold | `make top-final` of release 1.0 |
-| Top setup and hold, sign-off | not negative | -35.9 ps setup at SS (114 endpoints), -1.0 ps output setup, hold met at SS and TT and -10.7 ps at FF (86 endpoints), gate-level simulation passes | top sign-off run of release 1.0 (-121.5 ps setup in the record of commit 7963dc0) |
-| Top clocks and data slew | clock slew at most 60 ps, port register skew at most 47.15 ps, data slew at most 320 ps | clock slew and port register skew met, 12 pins over in data slew at SS | top sign-off run of release 1.0 (167.1 ps, 58.1 ps and 64 pins in the record of commit 7963dc0) |
-| Top static IR drop | at most 2% | 1.30% at 470.1 mW | top sign-off run of release 1.0 (4.16% in the record of commit 7963dc0) |
-| Top DRC, LVS, routing | clean | DRC, LVS and routing pass (LVS by tracing, with no device extraction on ASAP7) | top sign-off run of release 1.0 (18 V8 vias in the record of commit 7963dc0) |
-| Flat timing, both levels extracted | not negative | -47.3 ps setup at SS (inside the slice), -21.6 ps hold at FF (the top's link stations into the slices) | `make flat-timing` of release 1.0 |
-| Slice port slack, flat against alone | at most 20 ps worse | 476 problems in 2,592 comparisons | `make port-slack` of release 1.0 |
-| Utilization, routed | none given | slice 60.8%, top 72.2% | `make utilization` of release 1.0 |
+| Top routing | clean | 0 violations after the eighth pass of the ECO's whole route, 1,043,706 um of wire | the top ECO of the clean build of commit adbf722 (0 violations in eight passes of `make top-route` in release 1.0) |
+| Top setup and hold, extracted | not negative | -64.8 ps setup (TNS -1,024.1 ps), +3.2 ps hold | `make top-final` of the clean build of commit adbf722 (-35.9 ps and -10.7 ps in release 1.0) |
+| Top setup and hold, sign-off | not negative | -64.8 ps setup at SS (82 endpoints), output setup met, hold met (+3.2 ps at FF), gate-level simulation passes | top sign-off run of the clean build of commit adbf722 (-35.9 ps setup and -10.7 ps hold in release 1.0) |
+| Top clocks and data slew | clock slew at most 60 ps, port register skew at most 47.15 ps, data slew at most 320 ps | 94.5 ps clock slew at TT on 11 pins, 26.3 ps port register skew at SS, 1 pin over in data slew at every corner (415.3 ps at SS) | top sign-off run of the clean build of commit adbf722 (clock slew met and 12 pins of data slew in release 1.0) |
+| Top static IR drop | at most 2% | 1.30% at 471.4 mW | top sign-off run of the clean build of commit adbf722 (1.30% at 470.1 mW in release 1.0) |
+| Top DRC, LVS, routing | clean | DRC, LVS and routing pass (LVS by tracing, with no device extraction on ASAP7) | top sign-off run of the clean build of commit adbf722 |
+| Flat timing, both levels extracted | not negative | -64.8 ps setup at SS (the top's dealer), hold met (+3.2 ps at FF) | `make flat-timing` of the clean build of commit adbf722 (-47.3 ps setup and -21.6 ps hold in release 1.0) |
+| Slice port slack, flat against alone | at most 20 ps worse | 140 problems in 2,592 comparisons | `make port-slack` of the clean build of commit adbf722 (476 in release 1.0) |
+| Utilization, routed | none given | slice 60.9%, top 72.3% | `make utilization` of the clean build of commit adbf722 |
 
 The run table and the records of the runs are in `runs/`.
 
