@@ -174,4 +174,10 @@ The project's checks in the same ``make signoff``:
 ``make signoff`` ended at 04:01 with exit status 2, failing on the top's sign-off run,
 flat timing and port slack. The pending rows of the top and of the two flat checks were
 then renewed from these runs, and runs/signoff.csv holds the top's figures from the
-``--record`` run.
+``--record`` run. A second whole run of ``signoff run signoff/shp_top.toml -j 14`` on the
+same build, from 04:05, took 32 min and ended::
+
+  SIGNOFF OPEN shp_top (not signed off): 26 passed; open: slack, clocks, electrical,
+  levels; not applicable: frozen, antenna, rebuilt, faults
+
+Its ``record`` check found the run's figures within 2% of runs/signoff.csv.

@@ -172,6 +172,7 @@ adbf722    top      clean build, new cache       global route    +1.1     0     
 adbf722    top      clean build, new cache       detailed route                                             one pass, 22,714 violations, 1 h 4 min
 adbf722    top      clean build, new cache       ECO             -64.8    -1,024.1   +3.2             0     738 cells, route 94 min, 28.7 GB
 adbf722    top      clean build, new cache       sign-off        -64.8    -1,018     +3.2             pass  FAIL on new misses, 25 passed, IR 1.30%
+adbf722    top      clean build, rows renewed    sign-off        -64.8    -1,018     +3.2             pass  OPEN, 26 passed, 471.4 mW
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records

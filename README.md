@@ -27,8 +27,9 @@ were built from their sources into an empty build folder with `make signoff` (ru
 Clean build of commit adbf722). The slice's sign-off run ended SIGNOFF OPEN with 27 checks
 passed, open on setup and data slew. The top's sign-off run ended SIGNOFF FAIL with 25
 checks passed: on its new misses, which had no pending rows yet, and on three pending rows
-under which nothing failed any more. With the rows renewed, the top's second sign-off run
-of the same build is given in the runs record. Every miss stands with its figure and cause
+under which nothing failed any more. With the rows renewed, a second sign-off run of the
+same top ended SIGNOFF OPEN with 26 checks passed, open on setup, clock slew, data slew and
+the slice's open verdict. Every miss stands with its figure and cause
 in `signoff/pending`. The SRAM figures are estimates, because the platform's SRAMs have a
 typical view only.
 
