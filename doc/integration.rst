@@ -11,8 +11,9 @@ south, and the APB port sits on the north edge near the west corner.
 Sources of the figures
 ----------------------
 
-The figures come from the build of release 1.0. Each table names its build, and a
-figure that no run has given is marked "not measured".
+The figures come from the build of release 1.0, except where a section names the clean
+build of commit adbf722. Each table names its build, and a figure that no run has given
+is marked "not measured".
 
 ============ =========================================================================
 Build        Contents
@@ -24,6 +25,12 @@ release      ``make signoff`` on a clean clone of commit b8cc53c, which is relea
              SIGNOFF FAIL only on pending rows under which nothing fails any more, and
              its open misses are setup at SS (-35.9 ps, and -1.0 ps at the output
              ``m1_axis_tvalid``), hold at FF (-10.7 ps) and data slew at SS (12 pins).
+adbf722      ``make signoff`` with an empty build folder on commit adbf722, which adds
+             the handshake repair of the register file across a core reset: both levels
+             routed to GDS, their sign-off runs, the scan shift simulations and the
+             project's checks (runs record Clean build of commit adbf722). Both sign-off
+             runs end SIGNOFF OPEN, the top's on setup at SS (-64.8 ps), clock slew at
+             TT (94.5 ps on one leaf net) and data slew (1 pin), with hold met.
 ============ =========================================================================
 
 Pins and budgets
