@@ -10,8 +10,9 @@ port sets the seed, the destination count and the enables, and reads the counter
 design and may be 7 or 8.
 
 All ports but the APB port are synchronous to ``clk``. The APB port is synchronous to
-``apb_pclk``, which is asynchronous to ``clk``. The two clocks may have any ratio, each at
-its rated frequency or slower, and ``apb_pclk`` may stop between accesses.
+``apb_pclk``, which is asynchronous to ``clk``. The two clocks may have any ratio in which
+``clk`` is faster than ``apb_pclk``, each at its rated frequency or slower, and ``apb_pclk``
+may stop between accesses.
 
 Top ports
 ---------

@@ -403,7 +403,7 @@ Chains       Path
 15           the top's ``apb_pclk`` flops
 ============ ======================================
 
-The chains' lengths in release 1.0 are given in the integration notes, section Scan.
+The chains' lengths are given in the integration notes, section Scan.
 
 The top's own chains are stitched by location on the placed top. The ``clk`` flops are
 taken in a serpentine over columns of 4.32 um from the west edge to the east edge and
