@@ -124,11 +124,15 @@ top-picture-units:
 	klayout -zz -r scripts/unit_png.py -rd table=$(UNITS_WORK)/top.tsv -rd out=doc/images/top_units.png \
 	  -rd width=1000 -rd caption="$(UNITS_TOP_CAPTION)"
 
-# SLVT share of each placed level, and a copy turned to SLVT on which the check must fail
+# SLVT share of each level as placed and as routed, since the clock tree, the repairs and
+# the top's repair on its routed wires add SLVT cells after placement, and a copy turned
+# to SLVT on which the check must fail
 .PHONY: vt-check vt-check-bad
-vt-check: slice-place top-place
+vt-check: slice-final top-final
 	VT_LAYOUT=$(SLICE_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_vt_share.tcl
+	VT_LAYOUT=$(SLICE_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_vt_share.tcl
 	VT_LAYOUT=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_vt_share.tcl
+	VT_LAYOUT=$(TOP_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_vt_share.tcl
 
 vt-check-bad: slice-place
 	VT_LAYOUT=$(SLICE_RESULTS)/3_place.odb VT_BAD_LAYOUT=$(SLICE_WORK)/vt_bad.odb \

@@ -123,6 +123,9 @@ Target             Stage                                    Project files hashed
 ``top-route``      first pass of the detailed route, fill   ``config.mk``, ``top_route_end.tcl``
 ``top-eco``        repair on extracted parasitics and a     ``top_eco_extract.tcl``, ``top_eco.tcl``
                    whole detailed route
+``top-eco-routed`` repair on the extracted wires of that    ``top_eco_routed.tcl``, ``top_eco_swap.tcl``,
+                   route, a whole detailed route and        ``top_swap.tcl``
+                   threshold swaps on its wires
 ``top-final``      extraction at each corner and the final  ``top_final_rc.tcl``, ``top_final_report.tcl``,
                    report (``top_timing_final.rpt``)        ``top_timing.tcl``, ``top_clock_latency.tcl``
 ``top-gds``        GDS with the slice GDS merged            the slice GDS (``TOP_SLICE_GDS``)
@@ -153,8 +156,17 @@ every net with violations left, and there is no antenna repair, since the kit ha
 antenna rules. The ECO reads the routed and filled database and the
 extracted wires, repairs slew, setup and hold with the slice views' input checks, and
 routes every signal net again on the incremental global route's guides, on the route
-stage's 10 threads. Its database stands in for the route stage's, so ``top-final`` takes
-it. ``top-gds`` needs the routed slice's GDS.
+stage's 10 threads. The repair on the routed top then reads the ECO's database with the
+wires that the ECO extracted from it. It swaps the cells of the setup paths that miss
+10 ps at SS to their SLVT twins, which differ from them only in their threshold layers, so
+that no wire moves, as long as each cell's outputs keep 25 ps of hold. It moves a clock
+leaf buffer that stands more than 10 um from its sinks to their centre when they read
+over 54 ps at SS, and puts a buffer half way along a long data wire whose load reads over
+85% of the slew limit. The incremental global route lays the changed nets, clock nets on
+M4 to M7, and the top is routed again on its guides, as in the ECO. A second session
+swaps again on the extracted wires of that route, in place, and writes the database that
+stands in for the route stage's, so ``top-final`` takes it. ``top-gds`` needs the routed
+slice's GDS.
 
 Sign-off and the project's checks
 ---------------------------------
@@ -182,7 +194,7 @@ Target                Check
                       ``6_final.odb`` in a gate-level simulation (``scripts/scan_shift.sh``)
 ``top-scan-shift``    the same through all 16 chains of the routed top and its slices, in
                       Verilator (``scripts/top_scan_shift.sh``)
-``vt-check``          SLVT share of both placed levels (``scripts/check_vt_share.tcl``)
+``vt-check``          SLVT share of both levels, placed and routed (``scripts/check_vt_share.tcl``)
 ``flat-timing``       the top timed flat in ``sta``, each slice as its own netlist and
                       parasitics, from both levels' sign-off runs
 ``port-slack``        the slack of every slice port flat against the slice alone

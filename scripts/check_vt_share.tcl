@@ -33,8 +33,8 @@ if { $total == 0 } {
   exit 1
 }
 set share [expr { 100.0 * [dict get $counts SLVT] / $total }]
-set line [format "vt_share %s: %.1f%% SLVT of %d cells (LVT %d, RVT %d, SLVT %d), at most %.0f%%" \
-  [$block getName] $share $total [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] $limit]
+set line [format "vt_share %s %s: %.1f%% SLVT of %d cells (LVT %d, RVT %d, SLVT %d), at most %.0f%%" \
+  [$block getName] [file tail $::env(VT_LAYOUT)] $share $total [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] $limit]
 if { $share > $limit } {
   puts "FAIL $line"
   exit 1
