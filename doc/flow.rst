@@ -233,9 +233,11 @@ Target                    Picture under ``doc/images``     Build drawn
 ``slice-picture``         ``slice_placed.png``, placed     commit ffcf317
 ``top-picture``           ``top_placed.png``, placed       commit 85f977c
 ``slice-picture-routed``  ``slice_routed.png``, routed     the clean build of commit adbf722
-``top-picture-routed``    ``top_routed.png``, routed       the clean build of commit adbf722
+``top-picture-routed``    ``top_routed.png``, routed       the clean build of commit adbf722 with the repair
+                                                           on the routed top of commit 21bfe6f
 ``slice-picture-units``   ``slice_units.png``, by unit     the clean build of commit adbf722
-``top-picture-units``     ``top_units.png``, by unit       the clean build of commit adbf722
+``top-picture-units``     ``top_units.png``, by unit       the clean build of commit adbf722 with the repair
+                                                           on the routed top of commit 21bfe6f
 ========================= ================================ ==============================================
 
 The pictures by unit (``make unit-pictures`` draws both) are read from the databases in

@@ -30,7 +30,11 @@ adbf722      ``make signoff`` with an empty build folder on commit adbf722, whic
              routed to GDS, their sign-off runs, the scan shift simulations and the
              project's checks (runs record Clean build of commit adbf722). Both sign-off
              runs end SIGNOFF OPEN, the top's on setup at SS (-64.8 ps), clock slew at
-             TT (94.5 ps on one leaf net) and data slew (1 pin), with hold met.
+             TT (94.5 ps on one leaf net) and data slew (1 pin), with hold met. The
+             repair on the routed top of commit 21bfe6f, on the same build, leaves the
+             top's run open on setup at SS alone (-5.1 ps), with hold met, and changes
+             no flop, so the chains are as in that build (runs record Top repair on the
+             ECO's routed wires).
 ============ =========================================================================
 
 Pins and budgets

@@ -173,6 +173,9 @@ adbf722    top      clean build, new cache       detailed route                 
 adbf722    top      clean build, new cache       ECO             -64.8    -1,024.1   +3.2             0     738 cells, route 94 min, 28.7 GB
 adbf722    top      clean build, new cache       sign-off        -64.8    -1,018     +3.2             pass  FAIL on new misses, 25 passed, IR 1.30%
 adbf722    top      clean build, rows renewed    sign-off        -64.8    -1,018     +3.2             pass  OPEN, 26 passed, 471.4 mW
+21bfe6f    top      repair on routed wires       ECO             -9.3     -14.4      +0.9             0     474 SLVT swaps, 5 buffers, 2 clock moves, route 96 min
+21bfe6f    top      repair on routed wires       swaps, in place -5.1     -5.1       +0.9                   23 more SLVT swaps
+21bfe6f    top      repair on routed wires       sign-off        -5.1     -5.1       +0.9             pass  OPEN, 27 passed, 471.5 mW, IR 1.30%
 ========== ======== ============================ =============== ======== ========== ======= ======== ===== =====================
 
 Records
@@ -217,6 +220,9 @@ Records
 * Slice views without the derates on their input checks: ``2026-12-27-slice-view-derates.rst``
 * Slice ECO: clock sink buffers, useful skew and margins for the route: ``2026-12-27-slice-eco-clock.rst``
 * Top ECO on the routed top of release 1.0: ``2026-12-27-top-eco-routed.rst``
+* Core reset during an APB access: ``2026-12-27-handshake-reset.rst``
+* Clean build of commit adbf722: ``2026-12-27-clean-build-adbf722.rst``
+* Top repair on the ECO's routed wires: ``2026-12-28-top-routed-repair.rst``
 
 RTL freeze
 ----------

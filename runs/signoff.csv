@@ -19,16 +19,16 @@ shp_top,bench_ingress_latency_cycles,3
 shp_top,bench_ring_latency_cycles,2
 shp_top,bench_rows_per_cycle,5.278
 shp_top,bench_stalled_rows_per_cycle,5.277
-shp_top,cell_area_um2,7654.76
+shp_top,cell_area_um2,7656.07
 shp_top,core_area_um2,175841
 shp_top,die_area_um2,176751
 shp_top,excepted_endpoints,462
 shp_top,exceptions,23
-shp_top,hold_slack_ns,0.003232
+shp_top,hold_slack_ns,0.000907
 shp_top,max_delays_ns,0.943
 shp_top,period_ns,0.943
-shp_top,power_mw,471.388
-shp_top,setup_slack_ns,-0.064766
+shp_top,power_mw,471.471
+shp_top,setup_slack_ns,-0.005111
 shp_top,synth_cells,31157
 shp_top,timed_endpoints,41691
-shp_top,wire_length_um,1.04371e+06
+shp_top,wire_length_um,1.0438e+06

@@ -10,12 +10,13 @@ The design is in ASAP7 at 1.06 GHz, in two levels: the slice `shp_slice`, with f
 
 ![routed top, cells by unit](doc/images/top_units.png)
 
-The routed top of the clean build of commit adbf722 (594.6 x 297.3 um), with the six slices as outlines and
-the top's cells coloured by unit: the ingress and dealer at the west end, the link and
+The routed top of the clean build of commit adbf722 with the repair on the routed top of
+commit 21bfe6f (594.6 x 297.3 um), with the six slices as outlines and the top's cells
+coloured by unit: the ingress and dealer at the west end, the link and
 lane stations along the slices' pin edges, the ring stations across the middle of the
 spine and the egress at the east end. Buffers and the top's logic cells, whose names
 carry no unit, take the unit of the cells on their nets (`make top-picture-units`,
-described in `doc/flow.rst`). The routed slice of the same build is in
+described in `doc/flow.rst`). The routed slice of the clean build of commit adbf722 is in
 `doc/images/slice_units.png`.
 
 ## Status
@@ -25,12 +26,12 @@ one repair, of the register handshake across a core reset (runs record Core rese
 an APB access), and the flow has the changes listed below. Both levels of commit adbf722
 were built from their sources into an empty build folder with `make signoff` (runs record
 Clean build of commit adbf722). The slice's sign-off run ended SIGNOFF OPEN with 27 checks
-passed, open on setup and data slew. The top's sign-off run ended SIGNOFF FAIL with 25
-checks passed: on its new misses, which had no pending rows yet, and on three pending rows
-under which nothing failed any more. With the rows renewed, a second sign-off run of the
-same top ended SIGNOFF OPEN with 26 checks passed, open on setup, clock slew, data slew and
-the slice's open verdict. Every miss stands with its figure and cause
-in `signoff/pending`. The SRAM figures are estimates, because the platform's SRAMs have a
+passed, open on setup and data slew. On that build's top, the stage `top-eco-routed` of
+commit 21bfe6f then repaired the ECO's routed wires and routed the top again, and
+`make top-gds` built it to GDS (runs record Top repair on the ECO's routed wires). Its
+sign-off run ended SIGNOFF OPEN with 27 checks passed, open on setup at SS (-5.1 ps on one
+endpoint) and the slice's open verdict. Every miss stands with its figure and cause in
+`signoff/pending`. The SRAM figures are estimates, because the platform's SRAMs have a
 typical view only.
 
 Closed:
@@ -40,21 +41,19 @@ Closed:
 * outlines, channels, starting utilization and SLVT share
 * scan shift through every chain of both levels, and the four-state reset
 * LVS, DRC, routing and static IR drop of both levels
-* port register skew of both levels, clock slew of the slice, and hold and recovery of
-  both levels
+* port register skew and clock slew of both levels, data slew of the top, and hold and
+  recovery of both levels
 * the throughput goal at six slices (5.278 rows per cycle against 5.19)
 
 Open:
 
 * slice: setup -16.6 ps at SS (2 endpoints, the scatter's lane multiply and the count
   lane's clock gate enable) and data slew on 1 pin at SS (324.1 ps)
-* top: setup -64.8 ps at SS (82 endpoints, the dealer's slot registers and three ring
-  inputs), clock slew at TT on the 11 sinks of one ingress leaf net (94.5 ps), and data
-  slew on 1 pin at every corner (415.3 ps at SS), the input of one of the ECO's slew
-  buffers
-* flat timing across both levels (-64.8 ps setup at SS, the top's own path; hold met) and
-  the slice ports' flat slack (140 problems, worst the setup of `scan_in[3]` at
-  `u_slice_0`, 103.9 ps worse flat)
+* top: setup -5.1 ps at SS on 1 endpoint, a slot register of the dealer behind its clock
+  gate, on a path whose cells are all SLVT
+* flat timing across both levels (-16.6 ps setup at SS, the slice's own path; hold met)
+  and the slice ports' flat slack (144 problems, worst the setup of `scan_in[3]` at
+  `u_slice_0`, 104.7 ps worse flat)
 
 Release 1.0 carries the top's hold delay at its input ports in HB4xp67 delay cells, which
 took the cells beside the ingress pins from 96% to 68% of the row area and let the top
@@ -89,6 +88,15 @@ its trial.
   release 1.0's 1 h 37 min. In the clean build of commit adbf722 the ECO repaired to
   +10.0 ps of setup on placement estimates, and its whole route ended with 0 violations
   at -64.8 ps on the extracted wires.
+* The stage `top-eco-routed` repairs the top on the ECO's extracted wires: it swaps the
+  cells of the paths that miss 10 ps at SS to SLVT in place, buffers long data wires,
+  moves clock leaf buffers that stand far from their sinks, routes the whole top again
+  and swaps once more on the extracted wires of that route. On the top of the clean build
+  of commit adbf722 it swapped 497 cells, added 5 buffers and moved 2 clock leaf buffers;
+  the route ended with 0 violations, the flow read -5.1 ps of setup at SS, and sign-off
+  read the same (runs record Top repair on the ECO's routed wires). Its detailed route
+  took 1 h 36 min on 10 threads (peak 28.8 GB) and ended with 0 violations after the
+  eighth pass.
 * Flat timing applies the slice constraints' exception on the slice reset register's
   preset, which has no removal check and which the top's SDC cannot name. On the trial
   top of the ECO it was flat timing's only hold miss at FF (-6.6 ps).
@@ -115,22 +123,22 @@ clone of commit b8cc53c, and "record of commit 7963dc0" the same on that commit.
 | Top outline | 2:1 | 594.56 x 297.28 um, 2.000:1 | `make top-floorplan`, commit 85f977c |
 | Channels between slices | at most 12 um | 9.936 um | `make top-floorplan`, commit 85f977c |
 | Cells after synthesis | nearest 209,000 | 6 x 31,712 + 32,619 = 222,891 | runs record Trial synthesis, commit 85f977c |
-| SLVT share | at most 35% | 18.1% of the placed slice, 9.6% of the placed top | `make vt-check` of the clean build of commit adbf722 (9.3% of the top in release 1.0) |
+| SLVT share | at most 35% | slice 18.1% placed and 20.1% routed, top 9.6% placed and 10.9% routed | `make vt-check` of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f (9.3% of the placed top in release 1.0) |
 | Slice scan chains | four, stitched by location | shift simulation passes, chain lengths in the integration notes, section Scan | `make slice-scan-shift` of release 1.0 and of the clean build of commit adbf722 |
-| Top scan chains | 16, chains 0 to 7 through the rows of slices | shift simulation passes, chain lengths in the integration notes, section Scan | `make top-scan-shift` of release 1.0 and of the clean build of commit adbf722 |
+| Top scan chains | 16, chains 0 to 7 through the rows of slices | shift simulation passes, chain lengths in the integration notes, section Scan | `make top-scan-shift` of release 1.0 and of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f |
 | Slice setup and hold, sign-off | not negative | -16.6 ps setup at SS (2 endpoints), hold met (+7.9 ps at FF), recovery of `rst_n` met | slice sign-off run of the clean build of commit adbf722 (-47.3 ps setup and -1.5 ps hold in release 1.0) |
 | Slice clocks | slew at most 60 ps, port register skew at most 47.15 ps | 47.5 ps slew at TT, 31.1 ps skew at SS | slice sign-off run of the clean build of commit adbf722 (62.3 ps slew on 7 pins in release 1.0) |
 | Slice static IR drop | at most 1.0% | 0.76% at 72.2 mW | slice sign-off run of the clean build of commit adbf722 |
 | Slice DRC, LVS, routing | clean | DRC, LVS and routing pass (LVS by tracing, with no device extraction on ASAP7), and the ECO's route ends with 0 violations | slice sign-off run of the clean build of commit adbf722 |
-| Top routing | clean | 0 violations after the eighth pass of the ECO's whole route, 1,043,706 um of wire | the top ECO of the clean build of commit adbf722 (0 violations in eight passes of `make top-route` in release 1.0) |
-| Top setup and hold, extracted | not negative | -64.8 ps setup (TNS -1,024.1 ps), +3.2 ps hold | `make top-final` of the clean build of commit adbf722 (-35.9 ps and -10.7 ps in release 1.0) |
-| Top setup and hold, sign-off | not negative | -64.8 ps setup at SS (82 endpoints), output setup met, hold met (+3.2 ps at FF), gate-level simulation passes | top sign-off run of the clean build of commit adbf722 (-35.9 ps setup and -10.7 ps hold in release 1.0) |
-| Top clocks and data slew | clock slew at most 60 ps, port register skew at most 47.15 ps, data slew at most 320 ps | 94.5 ps clock slew at TT on 11 pins, 26.3 ps port register skew at SS, 1 pin over in data slew at every corner (415.3 ps at SS) | top sign-off run of the clean build of commit adbf722 (clock slew met and 12 pins of data slew in release 1.0) |
-| Top static IR drop | at most 2% | 1.30% at 471.4 mW | top sign-off run of the clean build of commit adbf722 (1.30% at 470.1 mW in release 1.0) |
-| Top DRC, LVS, routing | clean | DRC, LVS and routing pass (LVS by tracing, with no device extraction on ASAP7) | top sign-off run of the clean build of commit adbf722 |
-| Flat timing, both levels extracted | not negative | -64.8 ps setup at SS (the top's dealer), hold met (+3.2 ps at FF) | `make flat-timing` of the clean build of commit adbf722 (-47.3 ps setup and -21.6 ps hold in release 1.0) |
-| Slice port slack, flat against alone | at most 20 ps worse | 140 problems in 2,592 comparisons | `make port-slack` of the clean build of commit adbf722 (476 in release 1.0) |
-| Utilization, routed | none given | slice 60.9%, top 72.3% | `make utilization` of the clean build of commit adbf722 |
+| Top routing | clean | 0 violations after the eighth pass of the whole route of the repair on the routed top, 1,043,801 um of wire | `make top-eco-routed` of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f (0 violations in eight passes of `make top-route` in release 1.0) |
+| Top setup and hold, extracted | not negative | -5.1 ps setup (TNS -5.1 ps), +0.9 ps hold | `make top-final` of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f (-35.9 ps and -10.7 ps in release 1.0) |
+| Top setup and hold, sign-off | not negative | -5.1 ps setup at SS (1 endpoint), output setup met (+29.8 ps at SS), hold met (+0.9 ps at FF), gate-level simulation passes | top sign-off run of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f (-35.9 ps setup and -10.7 ps hold in release 1.0) |
+| Top clocks and data slew | clock slew at most 60 ps, port register skew at most 47.15 ps, data slew at most 320 ps | 49.5 ps clock slew at TT, 25.4 ps port register skew at SS, no pin over in data slew (304.7 ps at SS) | top sign-off run of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f (clock slew met and 12 pins of data slew in release 1.0) |
+| Top static IR drop | at most 2% | 1.30% at 471.5 mW | top sign-off run of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f (1.30% at 470.1 mW in release 1.0) |
+| Top DRC, LVS, routing | clean | DRC, LVS and routing pass (LVS by tracing, with no device extraction on ASAP7) | top sign-off run of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f |
+| Flat timing, both levels extracted | not negative | -16.6 ps setup at SS (the slice's own path), hold met (+0.9 ps at FF) | `make flat-timing` of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f (-47.3 ps setup and -21.6 ps hold in release 1.0) |
+| Slice port slack, flat against alone | at most 20 ps worse | 144 problems in 2,592 comparisons | `make port-slack` of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f (140 before the repair on the routed top, 476 in release 1.0) |
+| Utilization, routed | none given | slice 60.9%, top 72.3% | `make utilization` of the clean build of commit adbf722 with the repair on the routed top of commit 21bfe6f |
 
 The run table and the records of the runs are in `runs/`.
 
