@@ -223,6 +223,7 @@ Records
 * Core reset during an APB access: ``2026-12-27-handshake-reset.rst``
 * Clean build of commit adbf722: ``2026-12-27-clean-build-adbf722.rst``
 * Top repair on the ECO's routed wires: ``2026-12-28-top-routed-repair.rst``
+* Port order behind a stop of the slices: ``2026-12-29-dealer-port-order.rst``
 
 RTL freeze
 ----------

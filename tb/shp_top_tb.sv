@@ -349,6 +349,10 @@ module shp_top_tb #(
   logic [576:0] beat_queue0 [$];
   logic [576:0] beat_queue1 [$];
   int           gap_pct [0:1];
+  bit           port_pause [0:1];
+  int           take_cycle [0:1];
+  int           port1_held;
+  int           takes_behind;
   bit           ingress_flush;
   int           key_mode;
   logic [63:0]  key_list [0:63];
@@ -379,7 +383,7 @@ module shp_top_tb #(
     bit valid;
     valid = p == 0 ? s0_axis_tvalid : s1_axis_tvalid;
     if (valid && !taken) return;
-    if (queue_size(p) != 0 && !(gap_pct[p] != 0 && noise_rand() % 100 < gap_pct[p])) begin
+    if (queue_size(p) != 0 && !port_pause[p] && !(gap_pct[p] != 0 && noise_rand() % 100 < gap_pct[p])) begin
       // pop as a statement: Verilator 5 merges an if/else of two pop_front() assignments
       // into ?: and then pops both queues
       if (p == 0) begin
@@ -426,6 +430,12 @@ module shp_top_tb #(
       if (take0 && tlast_seen[0]) fail("s0 beat accepted after its tlast before the stream ended");
       if (take1 && tlast_seen[1]) fail("s1 beat accepted after its tlast before the stream ended");
     end
+    if (take1 && !take0 && port1_held >= 3 && s0_axis_tvalid && !s0_axis_tready
+        && take_cycle[0] > take_cycle[1])
+      takes_behind++;
+    port1_held = s1_axis_tvalid && !s1_axis_tready ? port1_held + 1 : 0;
+    if (take0) take_cycle[0] = cycle_count;
+    if (take1) take_cycle[1] = cycle_count;
     if (take0) take_beat(0, s0_axis_tdata, s0_axis_tkeep, s0_axis_tlast);
     if (take1) take_beat(1, s1_axis_tdata, s1_axis_tkeep, s1_axis_tlast);
     ingress_beats += int'(take0) + int'(take1);
@@ -1091,6 +1101,7 @@ module shp_top_tb #(
       push_full_stream(BATCH_ROWS * NUM_SLICES);
       wait_drain();
       check_counters();
+      test_port_order();
     endtask
 
     // A random mask for each beat drops tready in any of the first four cycles that the
@@ -1119,6 +1130,65 @@ module shp_top_tb #(
       end
       gap_pct[0] = 0;
       gap_pct[1] = 0;
+    endtask
+
+    // Port 1 starts the stream with one beat alone and both ports then wait a cycle, so
+    // that the four slices of that beat start their batches two cycles ahead of the
+    // others. At every batch boundary of the stream those four resume first, and the
+    // dealer deals for one cycle and stops again. Port 0 pauses as the slices fill a batch, so that port 1's beat is
+    // the older one while they stop. After that one cycle of dealing, port 1 takes a new
+    // beat while port 0's beat still waits, and the scoreboard checks that port 0's rows
+    // are dealt first. Below eight slices, which have the holding register, the run
+    // fails unless port 1, held for three cycles or more, took its next beat while a beat
+    // of port 0 accepted after its own last one waited.
+    task automatic test_port_order();
+      int round_rows, start, filled, blocked, paused, stops, behind;
+      round_rows = BATCH_ROWS * NUM_SLICES;
+      behind = takes_behind;
+      stops = 0;
+      configure(stim_rand(), 256, CTRL_ALL);
+      use_random_keys();
+      ready_mode = READY_HIGH;
+      gap_pct[0] = 0;
+      gap_pct[1] = 0;
+      // fills of one slice start at least 291 cycles apart
+      repeat (300) @(posedge clk);
+
+      start = deal_position;
+      push_rows(0, round_rows * 3 / 2, 1'b1, KEEP_FULL);
+      push_rows(1, round_rows * 3 / 2 + 1, 1'b1, KEEP_FULL);
+      port_pause[0] = 1'b1;
+      while (!(s1_axis_tvalid && s1_axis_tready)) @(posedge clk);
+      port_pause[1] = 1'b1;
+      @(posedge clk);
+      port_pause[0] = 1'b0;
+      port_pause[1] = 1'b0;
+
+      // port 0 waits from ten rows before each batch boundary until port 1 has been
+      // held for three cycles
+      blocked = 0;
+      paused = 0;
+      while (beat_queue0.size() != 0 || beat_queue1.size() != 0) begin
+        @(posedge clk);
+        filled = (deal_position - start) % round_rows;
+        if (!port_pause[0] && filled >= round_rows - 10 && filled < round_rows - 2) begin
+          port_pause[0] = 1'b1;
+          paused = 0;
+        end
+        blocked = s1_axis_tvalid && !s1_axis_tready ? blocked + 1 : 0;
+        paused++;
+        if (port_pause[0] && (blocked >= 3 || paused > 60)) begin
+          port_pause[0] = 1'b0;
+          if (blocked >= 3) stops++;
+        end
+      end
+      port_pause[0] = 1'b0;
+      wait_drain();
+      check_counters();
+      note($sformatf("port order: %0d stops with port 0 paused, %0d beats of port 1 taken behind a younger beat of port 0",
+                     stops, takes_behind - behind));
+      if (NUM_SLICES < 8 && takes_behind == behind)
+        fail("bench: port 1 never took a beat behind a younger beat of port 0 after a stop");
     endtask
 
     task automatic test_dest_count();
@@ -2015,6 +2085,10 @@ module shp_top_tb #(
     ingress_flush = 1'b0;
     gap_pct[0] = 0;
     gap_pct[1] = 0;
+    for (int p = 0; p < 2; p++) begin
+      port_pause[p] = 1'b0;
+      take_cycle[p] = 0;
+    end
     key_mode = KEY_RANDOM;
     key_count = 1;
     key_stride = 1;
@@ -2036,6 +2110,8 @@ module shp_top_tb #(
     end
     stall_slice = 0;
     stall_length = 0;
+    port1_held = 0;
+    takes_behind = 0;
     rows_checked = 0;
     batches_checked = 0;
     ingress_beats = 0;
@@ -2075,6 +2151,7 @@ module shp_top_tb #(
     if (test_name == "workload") sequencer.test_workload();
     else if (test_name == "backpressure") sequencer.test_backpressure();
     else if (test_name == "ready_stalls") sequencer.test_ready_stalls();
+    else if (test_name == "port_order") sequencer.test_port_order();
     else if (test_name == "stall10") sequencer.test_stall10();
     else if (test_name == "dest_count") sequencer.test_dest_count();
     else if (test_name == "same_key") sequencer.test_same_key();
